@@ -58,8 +58,9 @@ TILE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_RUN = mkdir -p $(TILE_LOG) $(TILE_BUILD)/reports && \
 	TILE_BUILD=$(TILE_BUILD) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
-# Detailed routing takes 8 threads while the machine's load allows.
-TILE_ROUTE_CORES ?= $(shell awk '{ print ($$1 < 8) ? 8 : $(NUM_CORES) }' /proc/loadavg)
+# Detailed routing takes 8 threads. The count is fixed, since the
+# router's result depends on it.
+TILE_ROUTE_CORES ?= 8
 TILE_ROUTE_RUN = mkdir -p $(TILE_LOG) $(TILE_BUILD)/reports && \
 	TILE_BUILD=$(TILE_BUILD) $(OPENROAD) -exit -no_init -threads $(TILE_ROUTE_CORES)
 

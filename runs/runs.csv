@@ -16,3 +16,8 @@ rtm_tile_grt_1,rtm_tile,grt,-2.1,-2.1,3.1,0,,4874,uncommitted,tree of cts_2; gat
 rtm_tile_cts_3,rtm_tile,cts,21.1,0.0,3.3,,,4847,uncommitted,8 BUFx2 ahead of early clock gates; skew 27/18 ps SS/FF; 1790 hold buffers; SLVT 0.8%
 rtm_tile_grt_2,rtm_tile,grt,-0.3,-0.3,3.4,0,,4888,uncommitted,tree of cts_3 with one repair round; util 62.2%
 rtm_tile_grt_3,rtm_tile,grt,10.0,0.0,7.8,0,,4901,uncommitted,two repair rounds; 726 hold buffers at this stage; util 62.4%; SLVT 1.5%
+rtm_tile_route_1,rtm_tile,route,,,,,0,4901,uncommitted,fill and decap before the router; 7278 to 0 violations in 5 iterations; 68 min on 4 threads
+rtm_tile_signoff_1,rtm_tile,signoff,28.5,0.0,4.3,0,0,4871,uncommitted,SIGNOFF FAIL on a stale pending row and no run record only; hold 4.3 ps at FF under the 5 ps kept for flat timing
+rtm_tile_grt_4,rtm_tile,grt,10.0,0.0,9.9,0,,4927,uncommitted,hold margin 10 ps at global route; 1078 hold buffers at this stage; util 62.7%; SLVT 1.5%
+rtm_tile_route_2,rtm_tile,route,27.3,0.0,6.0,,0,4927,uncommitted,route of grt_4 on 8 threads in 38 min; 7285 to 0 violations in 7 iterations
+rtm_tile_signoff_2,rtm_tile,signoff,27.3,0.0,6.0,0,0,4896,uncommitted,SIGNOFF PASS with --record after a first run failed only on the missing record; 27 checks pass

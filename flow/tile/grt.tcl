@@ -32,10 +32,11 @@ estimate_parasitics -global_routing
 # Repair
 # ------------------------------------------------------------------
 
-# Hold is repaired to 8 ps here and kept over 5 after legalisation.
-# Legalising the first round's 545 hold buffers cost 10 ps of setup
-# and 5 of hold, so a second round repairs what it moved.
-set hold_margin 8
+# Hold is repaired to 10 ps here. Extracted after routing, hold at
+# FF read 3.5 ps below this stage's estimate, and the tile keeps
+# about 5. Legalising the first round's hold buffers cost 10 ps of
+# setup and 5 of hold, so a second round repairs what it moved.
+set hold_margin 10
 
 repair_design
 foreach round {1 2} {

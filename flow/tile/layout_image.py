@@ -9,9 +9,9 @@ import klayout.lay as lay
 
 gds_path, image_path = sys.argv[1], sys.argv[2]
 
-# routing layers by GDS number, lowest first
+# signal layers by GDS number, lowest first; M2 is left out, since
+# its rails over every row hide the rest at this size
 shown = {
-    (20, 0): "#3060c0",
     (30, 0): "#30a050",
     (40, 0): "#d09020",
     (50, 0): "#c03040",
@@ -20,10 +20,13 @@ shown = {
 
 view = lay.LayoutView()
 view.load_layout(gds_path, True)
-view.max_hier()
+# top cell only: the wiring, without the cells' own metal
+view.min_hier_levels = 0
+view.max_hier_levels = 1
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("inst-visible", "false")
 view.clear_layers()
 
 for (layer, datatype), color in shown.items():
