@@ -329,10 +329,17 @@ and the x window of lane j.
 4.4 Flow control and pass boundaries
 ------------------------------------
 
-``advance`` is a registered signal, computed one cycle ahead, that moves
+``advance`` is a registered signal, computed two cycles ahead, that moves
 the back end (tiles and output stage). It is low only when an output
 queue cannot take the words that are in flight. Every stage of the back
 end is clock-gated by it, from register copies near each tile.
+
+The output stage makes the decision, and a register beside each unit
+carries it to that unit's copies a cycle later, because one cycle cannot
+cross the die twice. The decision counts the pushes of the current and
+the next cycle and the push that a high ``advance`` would bring after
+them, so each output queue holds four words, and a stream with its sink
+always ready still moves every cycle.
 
 The front end moves when ``advance`` is high and the next issue slot can
 be filled. A slot is filled when the hand-over rule allows its reads, the

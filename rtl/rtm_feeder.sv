@@ -106,6 +106,8 @@ module rtm_feeder #(
   logic              window_clk;
   logic [8:1][127:0] window;
   logic [4:1][127:0] cross_delay;
+  logic [127:0]      column_copy;
+  logic [127:0]      cross_copy;
   logic [255:0]      aux;
   logic [127:0]      source;
   logic [127:0]      image;
@@ -130,13 +132,18 @@ module rtm_feeder #(
     for (int k = 2; k <= 4; k++) begin
       cross_delay[k] <= cross_delay[k - 1];
     end
+    column_copy <= column_in;
+    cross_copy <= cross_in;
     aux <= slot_aux;
     source <= slot_receiver ? slot_source : 128'd0;
     image <= slot_receiver ? slot_image : 128'd0;
   end
 
-  assign column_out = window[4];
-  assign cross_out = cross_delay[4];
+  // The other half gets the stage before the word's own and keeps its
+  // copy beside its tiles. Both window gates open on the same edges, so
+  // each copy equals the other half's window[4] and cross_delay[4].
+  assign column_out = window[3];
+  assign cross_out = cross_delay[3];
 
   // ------------------------------------------------------------------
   // Word fields, one copy per tile
@@ -212,16 +219,16 @@ module rtm_feeder #(
         lane = 4*HALF + t + d;
         near = lane - 4*HALF;
         if (lane < 0) begin
-          op_z[256*t + 32*i +: 32] = cross_in[32*(lane + 4) +: 32];
+          op_z[256*t + 32*i +: 32] = cross_copy[32*(lane + 4) +: 32];
         end
         else if (lane > 7) begin
-          op_z[256*t + 32*i +: 32] = cross_in[32*(lane - 8) +: 32];
+          op_z[256*t + 32*i +: 32] = cross_copy[32*(lane - 8) +: 32];
         end
         else if ((near >= 0) && (near < 4)) begin
           op_z[256*t + 32*i +: 32] = window[4][32*near +: 32];
         end
         else begin
-          op_z[256*t + 32*i +: 32] = column_in[32*(lane % 4) +: 32];
+          op_z[256*t + 32*i +: 32] = column_copy[32*(lane % 4) +: 32];
         end
       end
     end

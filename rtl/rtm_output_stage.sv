@@ -6,7 +6,8 @@ module rtm_output_stage (
   input  logic         clk,
   input  logic         core_reset,
   input  logic         scan_en,
-  output logic         advance_next,
+  output logic         advance_early,
+  input  logic         advance_next,
   input  logic         fill_next,
 
   // slot entering the role registers, and the word in them
@@ -58,7 +59,7 @@ module rtm_output_stage (
 
   localparam int TILE_LATENCY = 16;
   localparam int LAST = TILE_LATENCY;
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 4;
   localparam int FREE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   function automatic logic [1:0] strip_beats(input logic [3:0] row, input logic [5:0] column);
@@ -313,25 +314,34 @@ module rtm_output_stage (
   end
 
   // ------------------------------------------------------------------
-  // Advance, one cycle ahead
+  // Advance, two cycles ahead
   // ------------------------------------------------------------------
 
-  // The queue must hold the push of this cycle and, if advance stays
-  // high, the push of the next.
-  logic                 wf_push_now;
-  logic                 wf_push_next;
-  logic                 img_push_now;
-  logic                 img_push_next;
+  // advance_early reaches each unit through a register beside it, so it
+  // decides the advance two cycles on, while advance_next is already
+  // decided. The queue must hold the pushes of this cycle and the next,
+  // and the push of the one after if advance is high then.
+  logic                 stage_next;
+  logic                 result_next;
+  logic                 result_after;
+  logic                 image_next;
+  logic                 image_out_next;
+  logic                 image_out_after;
   logic [FREE_BITS:0]   wf_need;
   logic [FREE_BITS:0]   img_need;
 
-  assign wf_push_now = advance & result_valid;
-  assign wf_push_next = advance ? stage_valid[LAST] : result_valid;
-  assign img_push_now = advance & image_out_valid;
-  assign img_push_next = advance ? image_valid : image_out_valid;
-  assign wf_need = (FREE_BITS+1)'(wf_push_now) + (FREE_BITS+1)'(wf_push_next);
-  assign img_need = (FREE_BITS+1)'(img_push_now) + (FREE_BITS+1)'(img_push_next);
-  assign advance_next = ({1'b0, wf_free} >= wf_need) & ({1'b0, img_free} >= img_need);
+  assign stage_next = advance ? stage_valid[LAST-1] : stage_valid[LAST];
+  assign result_next = advance ? stage_valid[LAST] : result_valid;
+  assign result_after = advance_next ? stage_next : result_next;
+  assign image_next = advance ? (stage_valid[LAST] & (stage_pass[LAST] == PASS_RECEIVER)) : image_valid;
+  assign image_out_next = advance ? image_valid : image_out_valid;
+  assign image_out_after = advance_next ? image_next : image_out_next;
+
+  assign wf_need = (FREE_BITS+1)'(advance & result_valid) + (FREE_BITS+1)'(advance_next & result_next)
+                 + (FREE_BITS+1)'(result_after);
+  assign img_need = (FREE_BITS+1)'(advance & image_out_valid) + (FREE_BITS+1)'(advance_next & image_out_next)
+                  + (FREE_BITS+1)'(image_out_after);
+  assign advance_early = ({1'b0, wf_free} >= wf_need) & ({1'b0, img_free} >= img_need);
 
   // ------------------------------------------------------------------
   // Checks

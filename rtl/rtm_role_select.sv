@@ -67,8 +67,8 @@ module rtm_role_select #(
   // ------------------------------------------------------------------
 
   logic [79:0]     y_buffer;
-  logic [2:0]      y_sram;
-  logic [9:0]      center_buffer;
+  logic [9:0][2:0] y_sram;
+  logic [2:0][9:0] center_buffer;
   logic [2:0]      center_row;
   logic [2:0]      cross_select;
   logic            select_clk;
@@ -84,17 +84,31 @@ module rtm_role_select #(
   always_ff @(posedge select_clk) begin
     if (reset) begin
       y_buffer <= '0;
-      y_sram <= 3'b000;
-      center_buffer <= 10'd0;
       center_row <= 3'b000;
       cross_select <= 3'b000;
     end
     else begin
       y_buffer <= select_y_buffer;
-      y_sram <= select_y_sram;
-      center_buffer <= select_center_buffer;
       center_row <= select_center_row;
       cross_select <= (HALF == 0) ? select_below_row : select_above_row;
+    end
+  end
+
+  // One row select per plane buffer and one buffer select per SRAM row,
+  // kept apart so that each sits beside the SRAMs it steers.
+  (* keep *)
+  always_ff @(posedge select_clk) begin
+    if (reset) begin
+      y_sram <= '0;
+      center_buffer <= '0;
+    end
+    else begin
+      for (int b = 0; b < 10; b++) begin
+        y_sram[b] <= select_y_sram;
+      end
+      for (int s = 0; s < 3; s++) begin
+        center_buffer[s] <= select_center_buffer;
+      end
     end
   end
 
@@ -109,7 +123,7 @@ module rtm_role_select #(
     for (int b = 0; b < 10; b++) begin
       buffer_row[b] = '0;
       for (int s = 0; s < 3; s++) begin
-        buffer_row[b] = buffer_row[b] | ({128{y_sram[s]}} & read_data[256*(3*b + s) + OWN +: 128]);
+        buffer_row[b] = buffer_row[b] | ({128{y_sram[b][s]}} & read_data[256*(3*b + s) + OWN +: 128]);
       end
     end
     for (int r = 0; r < 8; r++) begin
@@ -132,7 +146,7 @@ module rtm_role_select #(
     for (int s = 0; s < 3; s++) begin
       center_sram[s] = '0;
       for (int b = 0; b < 10; b++) begin
-        center_sram[s] = center_sram[s] | ({128{center_buffer[b]}} & read_data[256*(3*b + s) + OWN +: 128]);
+        center_sram[s] = center_sram[s] | ({128{center_buffer[s][b]}} & read_data[256*(3*b + s) + OWN +: 128]);
       end
     end
     center_select = '0;

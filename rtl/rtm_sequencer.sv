@@ -69,7 +69,8 @@ module rtm_sequencer (
   input  logic         save_sent,
   input  logic         restore_staged,
   input  logic         restore_accept,
-  output logic         restore_enable,
+  output logic         restore_open,
+  output logic         restore_closing,
 
   // output stage events, registered there
   input  logic [1:0]   save_push_count,
@@ -527,7 +528,10 @@ module rtm_sequencer (
     end
   end
 
-  assign restore_enable = restore_active & ~restore_finish;
+  // The strip stage closes the port itself when the last beat is taken,
+  // so the port's valid stays off the path to the sequencer.
+  assign restore_open = restore_active;
+  assign restore_closing = restore_last;
 
   // ------------------------------------------------------------------
   // Write pointer

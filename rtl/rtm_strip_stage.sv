@@ -16,7 +16,8 @@ module rtm_strip_stage (
   output logic [127:0] save_out_data,
   output logic         save_sent,
 
-  input  logic         restore_enable,
+  input  logic         restore_open,
+  input  logic         restore_closing,
   input  logic         restore_in_valid,
   output logic         restore_in_ready,
   input  logic [127:0] restore_in_data,
@@ -218,7 +219,8 @@ module rtm_strip_stage (
       restore_staged <= 1'b0;
     end
     else begin
-      restore_ready_q <= restore_enable & restore_room & ~buffer_valid[restore_next_bank];
+      restore_ready_q <= restore_open & ~(restore_take & restore_closing)
+                       & restore_room & ~buffer_valid[restore_next_bank];
       restore_staged <= |(bank_write & buffer_restore);
     end
   end

@@ -97,10 +97,38 @@ module rtm_top (
   );
 
   // ------------------------------------------------------------------
+  // Advance copies
+  // ------------------------------------------------------------------
+
+  // The output stage decides advance two cycles ahead. One register per
+  // unit carries it half way, so that no path crosses the die twice.
+  // Unit order: sequencer, input, buffers, selects N and S, feeders N
+  // and S, output.
+  logic          advance_early;
+  logic [7:0]    advance_next;
+  logic [7:0]    advance_reset;
+
+  for (genvar u = 0; u < 8; u++) begin : g_advance
+    (* keep *)
+    always_ff @(posedge clk) begin
+      advance_reset[u] <= core_reset;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (advance_reset[u]) begin
+        advance_next[u] <= 1'b0;
+      end
+      else begin
+        advance_next[u] <= advance_early;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Sequencer
   // ------------------------------------------------------------------
 
-  logic          advance_next;
   logic          fill_next;
   logic          wf_in_accept;
   logic          wf_in_allow;
@@ -141,7 +169,8 @@ module rtm_top (
   logic          save_sent;
   logic          restore_staged;
   logic          restore_accept;
-  logic          restore_enable;
+  logic          restore_open;
+  logic          restore_closing;
   logic [1:0]    save_push_count;
   logic          save_push_last;
   logic          save_push_slot;
@@ -161,7 +190,7 @@ module rtm_top (
     .start_image_shift    (start_image_shift),
     .done_valid           (done_valid),
     .core_busy            (core_busy),
-    .advance_next         (advance_next),
+    .advance_next         (advance_next[0]),
     .fill_next            (fill_next),
     .wf_in_accept         (wf_in_accept),
     .wf_in_allow          (wf_in_allow),
@@ -201,7 +230,8 @@ module rtm_top (
     .save_sent            (save_sent),
     .restore_staged       (restore_staged),
     .restore_accept       (restore_accept),
-    .restore_enable       (restore_enable),
+    .restore_open         (restore_open),
+    .restore_closing      (restore_closing),
     .save_push_count      (save_push_count),
     .save_push_last       (save_push_last),
     .save_push_slot       (save_push_slot),
@@ -223,7 +253,7 @@ module rtm_top (
     .clk             (clk),
     .core_reset      (core_reset),
     .scan_en         (scan_en),
-    .advance_next    (advance_next),
+    .advance_next    (advance_next[1]),
     .fill_next       (fill_next),
     .wf_in_valid     (wf_in_valid),
     .wf_in_ready     (wf_in_ready),
@@ -261,7 +291,7 @@ module rtm_top (
     .clk                  (clk),
     .core_reset           (core_reset),
     .scan_en              (scan_en),
-    .advance_next         (advance_next),
+    .advance_next         (advance_next[2]),
     .fill_next            (fill_next),
     .issue_read           (issue_read),
     .issue_center         (issue_center),
@@ -321,7 +351,7 @@ module rtm_top (
     .clk                  (clk),
     .core_reset           (core_reset),
     .scan_en              (scan_en),
-    .advance_next         (advance_next),
+    .advance_next         (advance_next[3]),
     .fill_next            (fill_next),
     .read_data            (read_data),
     .select_y_buffer      (select_y_buffer),
@@ -339,7 +369,7 @@ module rtm_top (
     .clk                  (clk),
     .core_reset           (core_reset),
     .scan_en              (scan_en),
-    .advance_next         (advance_next),
+    .advance_next         (advance_next[4]),
     .fill_next            (fill_next),
     .read_data            (read_data),
     .select_y_buffer      (select_y_buffer),
@@ -357,7 +387,7 @@ module rtm_top (
     .clk              (clk),
     .core_reset       (core_reset),
     .scan_en          (scan_en),
-    .advance_next     (advance_next),
+    .advance_next     (advance_next[5]),
     .fill_next        (fill_next),
     .y_roles          (north_y_roles),
     .center           (north_center_role),
@@ -392,7 +422,7 @@ module rtm_top (
     .clk              (clk),
     .core_reset       (core_reset),
     .scan_en          (scan_en),
-    .advance_next     (advance_next),
+    .advance_next     (advance_next[6]),
     .fill_next        (fill_next),
     .y_roles          (south_y_roles),
     .center           (south_center_role),
@@ -651,7 +681,8 @@ module rtm_top (
     .clk             (clk),
     .core_reset      (core_reset),
     .scan_en         (scan_en),
-    .advance_next    (advance_next),
+    .advance_early   (advance_early),
+    .advance_next    (advance_next[7]),
     .fill_next       (fill_next),
     .slot_valid      (slot_valid),
     .word_slot       (word_slot),
@@ -705,7 +736,8 @@ module rtm_top (
     .save_out_ready   (save_out_ready),
     .save_out_data    (save_out_data),
     .save_sent        (save_sent),
-    .restore_enable   (restore_enable),
+    .restore_open     (restore_open),
+    .restore_closing  (restore_closing),
     .restore_in_valid (restore_in_valid),
     .restore_in_ready (restore_in_ready),
     .restore_in_data  (restore_in_data),

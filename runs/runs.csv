@@ -21,3 +21,4 @@ rtm_tile_signoff_1,rtm_tile,signoff,28.5,0.0,4.3,0,0,4871,uncommitted,SIGNOFF FA
 rtm_tile_grt_4,rtm_tile,grt,10.0,0.0,9.9,0,,4927,uncommitted,hold margin 10 ps at global route; 1078 hold buffers at this stage; util 62.7%; SLVT 1.5%
 rtm_tile_route_2,rtm_tile,route,27.3,0.0,6.0,,0,4927,uncommitted,route of grt_4 on 8 threads in 38 min; 7285 to 0 violations in 7 iterations
 rtm_tile_signoff_2,rtm_tile,signoff,27.3,0.0,6.0,0,0,4896,uncommitted,SIGNOFF PASS with --record after a first run failed only on the missing record; 27 checks pass
+rtm_top_place_4,rtm_top,place,-579.9,-419879.9,-14.6,,,23838,4d7829e,RTL 4d7829e; repair_design only; worst paths all wire: advance twice across the die, restore ready via sequencer, south column to north tiles, row select tree; SRAM read -264.6 ps

@@ -163,7 +163,9 @@ foreach inst [$block getInsts] {
 
 # Streams face the input and output stages beside the SRAM band.
 # Restore enters on the east edge, beside the strip SRAMs that it
-# fills. Ring, clocks, resets and scan share the north edge.
+# fills. Each tile's chain ends at the tile, so its scan pins sit on
+# the edge beside it. Ring, clocks, resets and the rest of scan share
+# the north edge.
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_full_name $port}]
 }
@@ -175,8 +177,15 @@ set_io_pin_constraint -region left:$band_low-$band_high \
   -pin_names [port_names {wf_in_* aux_in_* img_in_*}]
 set_io_pin_constraint -region right:$band_low-$band_high \
   -pin_names [port_names {wf_out_* img_out_* save_out_* restore_in_*}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set low  [expr {int($tiles_x + ($lane % 4) * ($tile_width + $tile_gap))}]
+  set high [expr {int($low + $tile_width)}]
+  set edge [expr {$lane < 4 ? "top" : "bottom"}]
+  set_io_pin_constraint -region $edge:$low-$high \
+    -pin_names [port_names [list "scan_in\[$lane\]" "scan_out\[$lane\]"]]
+}
 set_io_pin_constraint -region top:* \
-  -pin_names [port_names {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_*}]
+  -pin_names [port_names {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en scan_in[8] scan_out[8]}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 

@@ -59,7 +59,7 @@ foreach blockage $channel_blockages {
 }
 puts "channel blockages: [llength $channel_blockages] at $channel_density%"
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage

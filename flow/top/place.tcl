@@ -27,8 +27,10 @@ estimate_parasitics -placement
 # no bound on wire length the resizer leaves them unbuffered.
 repair_design -max_wire_length $max_wire_length
 
-# Timing repair is left out while thousands of endpoints fail by RTL
-# depth. At about one endpoint a second it would take most of an hour.
+# The worst half of the failing endpoints are repaired here, which
+# keeps the stage near half an hour. The tree and global route
+# repair again.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 50
 
 write_stage_reports build/rtm_top/reports/3_repair
 write_db build/rtm_top/3_repair.odb
