@@ -457,18 +457,26 @@ module rtm_top (
   // Tiles
   // ------------------------------------------------------------------
 
+  logic [7:0]   tile_reset_mid;
+  logic [7:0]   tile_reset;
   logic [7:0]   tile_rst_n;
   logic [7:0]   res_valid;
   logic [255:0] res_wave;
   logic [255:0] res_image;
 
-  // One reset register beside each tile, kept apart so that synthesis
-  // does not merge them into a single net across the die.
+  // Two reset registers for each tile, one half way and one beside the
+  // tile, kept apart so that synthesis does not merge them into a net
+  // across the die. The inversion follows the last register, so no
+  // shared gate pulls the copies together. Tiles enter and leave reset
+  // two cycles after the core reset, long before the first word.
   for (genvar t = 0; t < 8; t++) begin : g_tile_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      tile_rst_n[t] <= ~core_reset;
+      tile_reset_mid[t] <= core_reset;
+      tile_reset[t] <= tile_reset_mid[t];
     end
+
+    assign tile_rst_n[t] = ~tile_reset[t];
   end
 
   rtm_tile u_tile0 (

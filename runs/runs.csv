@@ -22,3 +22,6 @@ rtm_tile_grt_4,rtm_tile,grt,10.0,0.0,9.9,0,,4927,uncommitted,hold margin 10 ps a
 rtm_tile_route_2,rtm_tile,route,27.3,0.0,6.0,,0,4927,uncommitted,route of grt_4 on 8 threads in 38 min; 7285 to 0 violations in 7 iterations
 rtm_tile_signoff_2,rtm_tile,signoff,27.3,0.0,6.0,0,0,4896,uncommitted,SIGNOFF PASS with --record after a first run failed only on the missing record; 27 checks pass
 rtm_top_place_4,rtm_top,place,-579.9,-419879.9,-14.6,,,23838,4d7829e,RTL 4d7829e; repair_design only; worst paths all wire: advance twice across the die, restore ready via sequencer, south column to north tiles, row select tree; SRAM read -264.6 ps
+rtm_top_place_5,rtm_top,place,,,,,,,71d555d,stopped in timing-driven global placement after 50 min: kept repairs and rebuffered 120k pins at 20 a second
+rtm_top_place_6,rtm_top,place,-169.5,-70056.9,-14.3,,,24362,71d555d,plain global placement; repair of 10% of endpoints before legalisation lost 95 ps to it; SRAM read -145.3 ps
+rtm_top_place_6_trial,rtm_top,place,-78.5,-464.5,-14.2,,,24936,71d555d,trial on place_6: slew margin 20% and repair of all endpoints after legalisation; 55 endpoints fail; tile reset copy -78.5; SRAM read -42.0 ps

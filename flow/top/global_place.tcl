@@ -59,7 +59,10 @@ foreach blockage $channel_blockages {
 }
 puts "channel blockages: [llength $channel_blockages] at $channel_density%"
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Not timing-driven. At this size each timing-driven iteration held
+# the placer on one thread for over 30 minutes, even with virtual
+# repairs, so timing is left to the place stage's repair.
+global_placement -density $place_density -pad_left 1 -pad_right 1
 
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage

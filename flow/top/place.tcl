@@ -27,11 +27,6 @@ estimate_parasitics -placement
 # no bound on wire length the resizer leaves them unbuffered.
 repair_design -max_wire_length $max_wire_length
 
-# The worst half of the failing endpoints are repaired here, which
-# keeps the stage near half an hour. The tree and global route
-# repair again.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 50
-
 write_stage_reports build/rtm_top/reports/3_repair
 write_db build/rtm_top/3_repair.odb
 
@@ -87,6 +82,19 @@ proc evict_from_macros {margin} {
 
 evict_from_macros 2.5
 
+detailed_placement
+
+# ------------------------------------------------------------------
+# Timing repair on the legal placement
+# ------------------------------------------------------------------
+
+# Legalising moved 22,000 cells off the macros, and a repair made
+# before it lost 95 ps there. Repaired after it, with a slew margin
+# for the long select wires, the same netlist lost 6 ps.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

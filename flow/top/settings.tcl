@@ -65,6 +65,7 @@ set pin_channel 24.0
 set place_density   0.60
 set max_wire_length 200
 set setup_margin    20
+set slew_margin     20
 
 # Global placement may fill the pin channels and the gaps between
 # SRAM rows only to this percentage, so that the repeaters of the
