@@ -67,8 +67,8 @@ module rtm_role_select #(
   // ------------------------------------------------------------------
 
   logic [79:0]     y_buffer;
-  logic [9:0][2:0] y_sram;
-  logic [2:0][9:0] center_buffer;
+  logic [29:0]     y_sram;
+  logic [29:0]     center_buffer;
   logic [2:0]      center_row;
   logic [2:0]      cross_select;
   logic            select_clk;
@@ -103,12 +103,8 @@ module rtm_role_select #(
       center_buffer <= '0;
     end
     else begin
-      for (int b = 0; b < 10; b++) begin
-        y_sram[b] <= select_y_sram;
-      end
-      for (int s = 0; s < 3; s++) begin
-        center_buffer[s] <= select_center_buffer;
-      end
+      y_sram <= {10{select_y_sram}};
+      center_buffer <= {3{select_center_buffer}};
     end
   end
 
@@ -123,7 +119,7 @@ module rtm_role_select #(
     for (int b = 0; b < 10; b++) begin
       buffer_row[b] = '0;
       for (int s = 0; s < 3; s++) begin
-        buffer_row[b] = buffer_row[b] | ({128{y_sram[b][s]}} & read_data[256*(3*b + s) + OWN +: 128]);
+        buffer_row[b] = buffer_row[b] | ({128{y_sram[3*b + s]}} & read_data[256*(3*b + s) + OWN +: 128]);
       end
     end
     for (int r = 0; r < 8; r++) begin
@@ -146,7 +142,7 @@ module rtm_role_select #(
     for (int s = 0; s < 3; s++) begin
       center_sram[s] = '0;
       for (int b = 0; b < 10; b++) begin
-        center_sram[s] = center_sram[s] | ({128{center_buffer[s][b]}} & read_data[256*(3*b + s) + OWN +: 128]);
+        center_sram[s] = center_sram[s] | ({128{center_buffer[10*s + b]}} & read_data[256*(3*b + s) + OWN +: 128]);
       end
     end
     center_select = '0;
