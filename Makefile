@@ -202,7 +202,7 @@ ci-tile-function:
 		--out build/signoff/ci_tile_function -j 4
 
 ci-top-function:
-	signoff run signoff/rtm_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/rtm_top.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/ci_top_function -j 6
 
 # tile through placement with its checks, then the top's synthesis for
@@ -215,3 +215,53 @@ ci-flow: tile-ci
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/rtm_top.toml --early $(TOP_BUILD)/1_synth.v \
 		--out build/signoff/ci_top_early
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+# No database or SPEF is named as a prerequisite here, since make
+# would then bring the tile or the top up to date through its stages.
+.PHONY: flat-timing check-targets
+
+CHECKS_DIR     := build/checks
+CHECK_THREADS  := 4
+CHECK_TIMEOUT  ?= 3600
+CHECK_DB        = $(or $(DB),build/rtm_$(LEVEL)/6_final.odb)
+CHECK_VIEWS     = $(or $(TILE_VIEW_DIR),build/rtm_tile/views)
+FLAT_OUT       ?= $(CHECKS_DIR)/flat_timing
+CHECK_OUT      ?= $(CHECKS_DIR)/targets
+
+# Flat timing runs in OpenSTA itself (sta), because OpenROAD's
+# hierarchical link leaves the nets at the tile outputs without
+# parasitics.
+flat-timing:
+	LEVEL=$(or $(LEVEL),top) FLAT_OUT=$(FLAT_OUT) FLAT_THREADS=$(CHECK_THREADS) \
+		FLAT_TIMEOUT=$(CHECK_TIMEOUT) bash scripts/flat_timing.sh
+
+# utilization, SLVT share and port register clocks, one corner a session
+check-targets:
+	@case "$(LEVEL)" in tile|top) ;; *) echo "check-targets: set LEVEL=tile or LEVEL=top"; exit 1 ;; esac
+	@test -s $(CHECK_DB) || { echo "check-targets: database $(CHECK_DB) not found"; exit 1; }
+	@mkdir -p $(CHECK_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+		results=$(CHECK_OUT)/$(LEVEL)_$$corner.txt; \
+		log=$(CHECK_OUT)/$(LEVEL)_$$corner.log; \
+		echo "check-targets: $(CHECK_DB) at $$corner"; \
+		rc=0; \
+		CHECK_LEVEL=$(LEVEL) CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_RESULTS=$$results \
+			CHECK_SDC=constraints/rtm_$(LEVEL).func.sdc CHECK_TILE_VIEWS=$(CHECK_VIEWS) \
+			timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) \
+			scripts/check_targets.tcl > $$log 2>&1 || rc=$$?; \
+		if [ -s $$results ]; then cat $$results; fi; \
+		if [ $$rc = 124 ]; then \
+			echo "check-targets: $$corner timed out after $(CHECK_TIMEOUT) s, see $$log"; status=1; \
+		elif [ $$rc != 0 ]; then \
+			{ grep -E '^(Error|check_targets)' $$log || tail -5 $$log; }; \
+			echo "check-targets: $$corner failed (exit $$rc), see $$log"; status=1; \
+		elif [ ! -s $$results ]; then \
+			echo "check-targets: $$corner wrote no results, see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -192,7 +192,9 @@ proc split_loads {block net loads master leaf_size} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block $name]
+  # A net named like its driver confuses SPEF readers, which take the
+  # net's nodes for the instance's pins.
+  set out [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm Y] connect $out
 
   if {[llength $loads] <= $leaf_size} {

@@ -52,8 +52,14 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The timer sees extracted parasitics only once they are read back
+# from SPEF. Without that the views carried no wire delay at all.
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $views_dir/rtm_tile_[string tolower $corner].spef
+  file mkdir $views_dir
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

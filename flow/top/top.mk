@@ -24,7 +24,7 @@ TOP_PLACE_CORES ?= $(NUM_CORES)
 # ------------------------------------------------------------------
 
 # The routed tile replaces the placed one once it exists.
-TILE_VIEW_ODB ?= build/rtm_tile/3_place.odb
+TILE_VIEW_ODB ?= $(if $(wildcard build/rtm_tile/6_final.odb),build/rtm_tile/6_final.odb,build/rtm_tile/3_place.odb)
 TILE_VIEW_DIR ?= build/rtm_tile/views
 TILE_VIEWS    := $(TILE_VIEW_DIR)/rtm_tile.lef $(foreach c,ss tt ff,$(TILE_VIEW_DIR)/rtm_tile_$(c).lib)
 
@@ -156,3 +156,55 @@ top-early: $(TOP_BUILD)/3_place.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# ------------------------------------------------------------------
+# Clock tree, route and final views
+# ------------------------------------------------------------------
+
+TOP_STAGE_RUN = mkdir -p $(TOP_LOG) $(TOP_BUILD)/reports && \
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEW_DIR=$(TILE_VIEW_DIR) $(OPENROAD) -exit -no_init
+TOP_TREE_TCL  := flow/top/clock_report.tcl flow/common/reports.tcl
+TILE_GDS      ?= build/rtm_tile/6_final.gds
+
+# Detailed routing takes 4 threads. The count is fixed, since the
+# router's result depends on it.
+TOP_ROUTE_CORES ?= 4
+
+.PHONY: top-cts top-grt top-route top-final
+
+top-cts:   $(TOP_BUILD)/4_cts.odb
+top-grt:   $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
+
+# clock tree, tile and SRAM arrivals, repair
+$(TOP_STAMPS)/cts.sha1: $(TOP_BUILD)/3_place.odb FORCE
+	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/cts.tcl $(TOP_TREE_TCL) $(TOP_SDC) $(TILE_VIEWS),)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.sha1
+	$(TOP_STAGE_RUN) -threads $(NUM_CORES) flow/top/cts.tcl > $(TOP_LOG)/4_cts.log 2>&1 || \
+		{ tail -30 $(TOP_LOG)/4_cts.log; exit 1; }
+
+# global route and repair
+$(TOP_STAMPS)/grt.sha1: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/grt.tcl $(TOP_TREE_TCL) $(TOP_SDC) $(TILE_VIEWS),)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha1
+	$(TOP_STAGE_RUN) -threads $(NUM_CORES) flow/top/grt.tcl > $(TOP_LOG)/5_1_grt.log 2>&1 || \
+		{ tail -30 $(TOP_LOG)/5_1_grt.log; exit 1; }
+
+# fill and detailed route
+$(TOP_STAMPS)/route.sha1: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/route.tcl flow/top/clock_report.tcl,$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/route.sha1
+	$(TOP_STAGE_RUN) -threads $(TOP_ROUTE_CORES) flow/top/route.tcl > $(TOP_LOG)/5_2_route.log 2>&1 || \
+		{ tail -30 $(TOP_LOG)/5_2_route.log; exit 1; }
+
+# final database, DEF, GDS and extracted timing
+$(TOP_STAMPS)/final.sha1: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/finish.tcl $(TOP_TREE_TCL) $(TOP_SDC) $(TILE_VIEWS) $(TILE_GDS),)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef &: $(TOP_STAMPS)/final.sha1
+	$(TOP_STAGE_RUN) -threads $(NUM_CORES) flow/top/finish.tcl > $(TOP_LOG)/6_final.log 2>&1 || \
+		{ tail -30 $(TOP_LOG)/6_final.log; exit 1; }

@@ -1,0 +1,368 @@
+# ------------------------------------------------------------------
+# cts.tcl    Top clock tree, tile and SRAM arrivals, repair
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+source flow/top/settings.tcl
+source flow/top/clock_report.tcl
+read_top_timing
+
+set stage_start [clock seconds]
+set prefix $report_dir/4_cts
+file delete ${prefix}_steps.txt
+
+read_db $build_dir/3_place.odb
+set_platform_dont_use
+read_sdc $flow_sdc
+set_top_rc
+unset_case_analysis [get_ports $scan_enable]
+
+set min_routing_layer M2
+set max_routing_layer M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------
+
+# The tree builder puts every sink without a register, the tiles and
+# the clock gates alike, on one macro tree. Tiles and SRAMs are taken
+# off before it runs and hung on the finished tree at their own
+# arrival. Each SRAM has its own clock gate, whose clock pin stands
+# for the SRAM's.
+set tile_pins {}
+foreach tile [instances_of rtm_tile] {
+  lappend tile_pins [$tile findITerm clk]
+}
+
+set sram_gates {}
+foreach sram [concat [instances_of fakeram7_256x256] [instances_of fakeram_256x128]] {
+  foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set sram_gates [$iterm getInst] $sram
+    }
+  }
+}
+
+# An ICGx1 took about 200 ps at SS to drive the SRAM's 25 fF clock
+# pin, so each SRAM gate becomes an ICGx4.
+dict for {gate sram} $sram_gates {
+  replace_cell [get_cells [sta_name $gate]] ICGx4_ASAP7_75t_R
+}
+
+foreach iterm [concat $tile_pins [lmap gate [dict keys $sram_gates] { $gate findITerm CLK }]] {
+  $iterm disconnect
+}
+puts "detached [llength $tile_pins] tile pins and [dict size $sram_gates] SRAM gates"
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Repair after the tree has stopped with ODB-0445 on the tree's
+# non-default rules, so the tree is built without them.
+repair_clock_inverters
+
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# The estimate leaves ideal clock nets without wires.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+read_top_constraints
+report_step $prefix tree
+
+# ------------------------------------------------------------------
+# Tiles and SRAMs on the tree
+# ------------------------------------------------------------------
+
+# A BUFx2 adds about 20 ps at SS ahead of a clock pin.
+set delay_cell  BUFx2_ASAP7_75t_L
+set delay_step  20.0
+set feed_cell   BUFx12f_ASAP7_75t_L
+
+proc pin_name {iterm} {
+  return [sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+}
+
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# Delay cells ahead of a pin, nearest first. The resizer names them
+# within the pin's module, with a number appended.
+proc delay_chain {iterm} {
+  set chain {}
+  set driver [driver_of $iterm]
+  while {$driver ne "" && [regexp {(^|/)clock_delay} [$driver getName]]} {
+    lappend chain $driver
+    set driver [driver_of [$driver findITerm A]]
+  }
+  return $chain
+}
+
+# Every pin on a buffered net of clk ahead of the clock gates, with
+# its place and arrival. Only these may feed a tile or an SRAM gate,
+# and the feeds and delay cells of others are left out.
+proc clock_taps {} {
+  sta::worst_slack_cmd max
+  set taps {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {(^|/)clock_(feed|delay)} [$inst getName]]} continue
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+      set times [::clock_arrival::at_vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0] rise]
+      if {![dict exists $times clk ss]} continue
+      lassign [pin_location $iterm] x y
+      lappend taps [list $net $x $y [sta::time_sta_ui [dict get $times clk ss]]]
+    }
+  }
+  return $taps
+}
+
+# Each tile and SRAM gate has its own feed buffer, which sits at a tap
+# of the tree and drives the wire to the pin. Long feeds get repeaters
+# every 150 um. The tap is the latest whose arrival, with the buffers
+# and wire, stays at or below the aim, taken from the nearest taps
+# first. Each 150 um stage is taken at 25 ps for its buffer, 0.15 ps a
+# micron and 1.2e-3 ps a square micron for its wire, from M5's
+# resistance and capacitance. Where no tap is early enough, the
+# earliest one is used.
+proc feed_estimate {arrival distance} {
+  set stages [expr {max(1, int(ceil($distance / 150.0)))}]
+  set length [expr {$distance / $stages}]
+  return [expr {$arrival + $stages * (25.0 + 0.15 * $length + 1.2e-3 * $length * $length)}]
+}
+
+proc place_feed {feed anchor aim taps} {
+  lassign [pin_location $anchor] x y
+  set best ""
+  set earliest ""
+  foreach reach {40 80 160 320 640} {
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival
+      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      if {$distance > $reach} continue
+      set estimate [feed_estimate $arrival $distance]
+      if {$earliest eq "" || $estimate < [lindex $earliest 1]} {
+        set earliest [list $net $estimate $tap_x $tap_y]
+      }
+      if {$estimate > $aim} continue
+      if {$best eq "" || $estimate > [lindex $best 1]} {
+        set best [list $net $estimate $tap_x $tap_y]
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    puts "feed of [pin_name $anchor]: no tap reaches $aim ps"
+    set best $earliest
+  }
+  lassign $best net estimate tap_x tap_y
+  set input [$feed findITerm A]
+  $input disconnect
+  $input connect $net
+  $feed setLocation $tap_x $tap_y
+  $feed setPlacementStatus PLACED
+}
+
+proc make_feed {iterm index} {
+  set block [ord::get_db_block]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::feed_cell] clock_feed_$index]
+  set net [odb::dbNet_create $block clock_feed_net_$index]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$feed findITerm Y] connect $net
+  return $feed
+}
+
+# Leaf buffers of clk ahead of the clock gates, each with the clock
+# pins of the registers it drives.
+proc tree_leaves {} {
+  set leaves {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+    set driver [driver_of [lindex [$net getITerms] 0]]
+    if {[llength $registers] && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend leaves $driver $registers
+    }
+  }
+  return $leaves
+}
+
+# Targets at SS: a tile leads the register mean by its own latency,
+# and an SRAM meets the 32 registers nearest its clock pin. The anchor
+# is the tile pin or the SRAM's gate.
+set latencies [register_latencies]
+set mean_ss [dict get $latencies mean ss]
+set hangs {}
+foreach iterm $tile_pins {
+  dict set hangs $iterm [dict create anchor $iterm target [expr {$mean_ss - [dict get $tile_latency ss]}] offset 0.0]
+}
+dict for {gate sram} $sram_gates {
+  set clock_pin [$sram findITerm clk]
+  lassign [pin_location $clock_pin] x y
+  dict set hangs $clock_pin [dict create anchor [$gate findITerm CLK] \
+    target [dict get [neighbour_mean $latencies $x $y 32] ss] offset 80.0]
+}
+
+# The register tree reached a few leaves over 400 um of repeaters,
+# and their registers came up to 200 ps after the mean. A leaf more
+# than 40 ps off the mean is fed like a tile, with its first register
+# as the measured pin.
+foreach {leaf registers} [tree_leaves] {
+  set values {}
+  foreach iterm $registers {
+    set name [sta_name [$iterm getInst]]
+    if {[dict exists $latencies $name]} {
+      lappend values [dict get $latencies $name ss]
+    }
+  }
+  if {![llength $values]} continue
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {abs($mean - $mean_ss) > 40.0} {
+    set anchor [$leaf findITerm A]
+    set delay [expr {$mean - [dict get [pin_arrival [pin_name $anchor]] ss]}]
+    dict set hangs [lindex $registers 0] [dict create anchor $anchor target $mean_ss offset $delay]
+  }
+}
+
+# Each pin is first fed 20 ps early of its target, less the delay
+# behind its anchor: 80 ps for an SRAM's gate and its wire, and the
+# measured delay below a leaf.
+set taps [clock_taps]
+set index 0
+dict for {clock_pin hang} $hangs {
+  set feed [make_feed [dict get $hang anchor] $index]
+  dict set hangs $clock_pin feed $feed
+  place_feed $feed [dict get $hang anchor] [expr {[dict get $hang target] - [dict get $hang offset] - 20.0}] $taps
+  incr index
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 150
+detailed_placement
+estimate_parasitics -placement
+
+# Then an early pin gets delay cells, and a late one loses some, or
+# has its feed moved to an earlier tap. Arrivals are all read before
+# anything changes, and cells move before any pin is reconnected: the
+# parasitics estimate stops with EST-0104 once a net has changed
+# outside the resizer.
+set stream [open ${prefix}_macros.txt w]
+for {set round 0} {$round < 5} {incr round} {
+  set taps [clock_taps]
+  set moves {}
+  dict for {clock_pin hang} $hangs {
+    set target  [dict get $hang target]
+    set arrival [dict get [pin_arrival [pin_name $clock_pin]] ss]
+    set feed    [dict get [pin_arrival [sta_name [dict get $hang feed]]/A] ss]
+    set chain   [delay_chain [dict get $hang anchor]]
+    puts $stream [format "round %d  %-50s target %6.1f  arrival %6.1f  delay cells %d" \
+      $round [pin_name $clock_pin] $target $arrival [llength $chain]]
+    if {abs($arrival - $target) > 10.0} {
+      lappend moves $clock_pin [expr {$arrival - $target}] $feed $chain
+    }
+  }
+  if {![llength $moves]} break
+
+  foreach {clock_pin error feed chain} $moves {
+    set count [expr {max(1, int(round(abs($error) / $delay_step)))}]
+    set anchor [dict get $hangs $clock_pin anchor]
+    if {$error < 0} {
+      for {set cell 0} {$cell < $count} {incr cell} {
+        lassign [pin_location $anchor] x y
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [pin_name $anchor]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_delay -net_name clock_delay_net
+      }
+    } elseif {[llength $chain]} {
+      remove_buffers {*}[lmap cell [lrange $chain 0 [expr {$count - 1}]] { sta_name $cell }]
+    }
+  }
+  foreach {clock_pin error feed chain} $moves {
+    if {$error > 0 && ![llength $chain]} {
+      place_feed [dict get $hangs $clock_pin feed] [dict get $hangs $clock_pin anchor] [expr {$feed - $error - 10.0}] $taps
+    }
+  }
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 150
+  detailed_placement
+  estimate_parasitics -placement
+}
+close $stream
+
+read_top_constraints
+report_step $prefix macros
+write_clock_reports ${prefix}_tree
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+repair_design
+report_step $prefix repair_design
+
+# Thousands of endpoints fail by RTL depth, so setup repair works on
+# the worst endpoints only, and for a bounded number of moves.
+repair_timing -setup -repair_tns 0 -max_iterations 300
+report_step $prefix repair_setup
+
+# Hold is repaired to 5 ps here and to 10 after global route, as in
+# the tile.
+repair_timing -hold -hold_margin 5
+report_step $prefix repair_hold
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+read_top_constraints
+report_step $prefix legalised
+
+write_db $build_dir/4_cts.odb
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+write_stage_reports $prefix
+write_clock_reports $prefix

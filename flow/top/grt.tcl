@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# grt.tcl    Top global route and repair on its parasitics
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+source flow/top/settings.tcl
+source flow/top/clock_report.tcl
+read_top_timing
+
+set stage_start [clock seconds]
+set prefix $report_dir/5_1_grt
+file delete ${prefix}_steps.txt
+
+read_db $build_dir/4_cts.odb
+set_platform_dont_use
+read_sdc $flow_sdc
+set_top_rc
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# M7 is the top's highest signal layer, and the tiles keep M1 to M6
+# inside their outlines.
+set min_routing_layer M2
+set max_routing_layer M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+pin_access
+
+utl::teeFileBegin ${prefix}_congestion.txt
+global_route \
+  -verbose \
+  -congestion_iterations 30 \
+  -congestion_report_file ${prefix}_congestion.rpt
+utl::teeFileEnd
+
+# The estimate leaves ideal clock nets without wires.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_top_constraints
+report_step $prefix global_route
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Hold is repaired to 10 ps here, as in the tile, whose hold at FF read
+# 3.5 ps lower once extracted. Legalising the first round's hold
+# buffers moves their neighbours, so a second round repairs what it
+# moved. Setup repair stays on the worst endpoints and is bounded.
+set hold_margin 10
+
+repair_design
+report_step $prefix repair_design
+
+foreach round {1 2} {
+  repair_timing -setup -repair_tns 0 -max_iterations 300
+  report_step $prefix repair_setup_$round
+  repair_timing -hold -hold_margin $hold_margin
+  report_step $prefix repair_hold_$round
+
+  global_route -start_incremental
+  detailed_placement
+  utl::teeFileBegin ${prefix}_congestion_repair_$round.txt
+  global_route -end_incremental -verbose \
+    -congestion_report_file ${prefix}_congestion_repair_$round.rpt
+  utl::teeFileEnd
+  estimate_parasitics -global_routing
+  read_top_constraints
+  report_step $prefix legalised_$round
+}
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+write_db $build_dir/5_1_grt.odb
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+write_stage_reports $prefix
+write_clock_reports $prefix

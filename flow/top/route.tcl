@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# route.tcl    Top fill and detailed route
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+source flow/top/clock_report.tcl
+
+read_db $build_dir/5_1_grt.odb
+
+set min_routing_layer M2
+set max_routing_layer M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Decap cells carry M1 shapes beside their rails. Placed before the
+# router, they are routed around rather than broken against.
+# The placer fills each gap with the Vt of the cells beside it.
+set fillers {}
+foreach tag $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+check_placement
+global_connect
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $report_dir/5_2_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# The kit's LEFs carry no antenna rules, so this check reports the
+# nets it could judge, for the record.
+check_antennas -report_file $report_dir/5_2_antennas.txt
+
+write_db $build_dir/5_2_route.odb
