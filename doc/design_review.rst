@@ -95,8 +95,9 @@ that covers it. Bench runs are named by their plusargs (``rtm_top_tb
      - Shares of 0.5% for the tile and 2.5% for the top; bumps modelled
        as the points where the M9 straps cross their pad; a clock gate
        per SRAM (8.3).
-     - sign-off ``ir`` at both levels with the bump model, after routing;
-       not run yet
+     - sign-off ``ir``: the tile drops 0.39% fed at its M6 pins
+       (rtm_tile_signoff_2); the top with the bump model has not run,
+       since it is not routed
    * - R9
      - The top's cell estimate is below its own select structure.
      - serious
@@ -141,7 +142,8 @@ that covers it. Bench runs are named by their plusargs (``rtm_top_tb
      - minor
      - Role registers in the middle of each feeder band; the fallback is
        costed at 7,680 flops (8.1).
-     - placed timing of the SRAM read path at SS (runs/)
+     - placed timing of the SRAM read path at SS: -89.3 ps in
+       rtm_top_place_7 (estimate); its routed slack has not run
    * - M7
      - Free-running SRAM clocks and a broadcast write bus add about
        100 mW.

@@ -25,3 +25,5 @@ rtm_top_place_4,rtm_top,place,-579.9,-419879.9,-14.6,,,23838,4d7829e,RTL 4d7829e
 rtm_top_place_5,rtm_top,place,,,,,,,71d555d,stopped in timing-driven global placement after 50 min: kept repairs and rebuffered 120k pins at 20 a second
 rtm_top_place_6,rtm_top,place,-169.5,-70056.9,-14.3,,,24362,71d555d,plain global placement; repair of 10% of endpoints before legalisation lost 95 ps to it; SRAM read -145.3 ps
 rtm_top_place_6_trial,rtm_top,place,-78.5,-464.5,-14.2,,,24936,71d555d,trial on place_6: slew margin 20% and repair of all endpoints after legalisation; 55 endpoints fail; tile reset copy -78.5; SRAM read -42.0 ps
+rtm_top_place_7,rtm_top,place,-89.3,-12767.8,-14.7,,,24961,035c640,one repair round after legalisation (-24.6 before it); all failing endpoints are north role registers; tile views without tile wire delay
+rtm_top_place_7_trial,rtm_top,place,13.9,0.0,-14.5,,,24990,035c640,trial on place_7: two more repair rounds on the legal placement gave +5.9 and +13.9 ps

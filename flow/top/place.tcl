@@ -89,13 +89,17 @@ detailed_placement
 # ------------------------------------------------------------------
 
 # Legalising moved 22,000 cells off the macros, and a repair made
-# before it lost 95 ps there. Repaired after it, with a slew margin
-# for the long select wires, the same netlist lost 6 ps.
+# before it lost 95 ps there. Each round repairs on the legal
+# placement, with a slew margin for the long select wires, and
+# legalises again. On one netlist the rounds ended at -89, +6 and
+# +14 ps.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-detailed_placement
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -12,8 +12,8 @@ boundary save and restore on four 256x128 SRAMs, and the configuration ring.
 
 ![rtm_top after placement: tiles north and south, plane SRAMs in the middle, strip SRAMs east](doc/images/rtm_top_placed.png)
 
-The picture is the legally placed top of run `rtm_top_place_3`. The placed tile is in
-[doc/images/rtm_tile_placed.png](doc/images/rtm_tile_placed.png).
+The picture is the legally placed top of run `rtm_top_place_7`. The routed
+tile is in [doc/images/rtm_tile_routed.png](doc/images/rtm_tile_routed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
@@ -21,33 +21,43 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Nothing is signed off yet. The RTL of both levels is complete and bit-exact
-against the model, both levels have been synthesised, the tile is placed
-with positive slack, and the top is placed legally but misses its clock by
-about 0.8 ns. The figures below come from the runs named in each row; the
-run records in [runs/](runs/) give the diagnosis of each.
+The tile is routed and signed off: `signoff run signoff/rtm_tile.toml` gives
+SIGNOFF PASS on its GDS (`rtm_tile_signoff_2`, flow of commit 4c3a271, tile
+RTL 17d1040). The top is placed with ideal clocks but has no clock tree,
+route or sign-off yet. The figures below come from the runs named in each
+row; the run records in [runs/](runs/) give the diagnosis of each.
 
-Open work, in order:
+Closed:
 
-* Top timing. Placed WNS at SS is −818.5 ps against −45 ps (−911.1 ps with
-  the restore pins moved east, run 3, where the restore ready path crosses
-  to the sequencer in the middle of the die). The worst paths were RTL
-  structure: one synchronised reset crossed the die to the eight tiles,
-  and the front-end enable of the sequencer was 22 to 38 cells deep.
-  Commit 4d7829e registers a reset copy beside each tile, computes the
-  front-end move a cycle ahead and drives every SRAM pin from registers;
-  in an unplaced timing model the worst path of those units fell from 25
-  cells (−262 ps) to 15 (+131 ps). That RTL has not been placed yet. The
-  SRAM read path (−229.5 ps placed) comes next.
-* Size. The top's own logic synthesises to 108,717 cells against the
+* Tile back end. Clock tree, global route, detailed route, GDS and the whole
+  sign-off at every corner and in both modes, with `runs/signoff.csv`
+  recording its figures.
+* Top RTL timing. The paths that crossed the die twice are gone: advance is
+  decided two cycles ahead and carried by a register beside each unit, the
+  strip stage closes the restore port itself, each feeder keeps a copy of
+  the other half's centre column, the row selects are copied beside their
+  SRAMs, and each tile has two reset registers.
+
+Open, in order:
+
+* Top placed timing. Placement 7 ends at −89.3 ps (TNS −12,768 ps), all
+  of it on SRAM reads into the north role registers, after one repair round
+  on the legal placement; a trial with two more rounds on that placement
+  reached +5.9 and +13.9 ps. The place stage now runs three rounds. Its
+  first run with them (placement 8, on the global placement of run 7 with
+  tile views that carry the tile's wire parasitics) is listed in the table
+  when it has finished. Every top figure rests on the typical-only SRAM
+  view and is an estimate.
+* Top back end. Clock tree, global route, detailed route, GDS, the top's
+  sign-off, flat timing across the hierarchy, static IR drop with the bump
+  model, power on the workload and the SRAM read path's routed slack have
+  not run. The stages exist (`make top-cts`, `top-grt`, `top-route`,
+  `top-final`) and have been tried only on an older placement.
+* Size. The top's own logic synthesises to 113,683 cells against the
   40,000 of the limits file, and the tile to 31,349 against 27,000, so the
   corrected planned sizes stand in the specification (Section 9). The
-  size check of the top will fail until the limit is revised.
-* Back end. The tile has a balanced clock tree (skew 27 ps at SS) and a
-  global route with no overflow and positive setup and hold
-  (`rtm_tile_grt_3`). Detailed routing, GDS, views from the routed tile,
-  and every sign-off check that needs a layout (timing, DRC, LVS, IR,
-  power) have not run at either level.
+  size check of the top fails and is listed in `signoff/pending`.
+* RTL freeze has not been declared, since the top has not been routed.
 
 ## Targets and results
 
@@ -56,32 +66,36 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | ≥ 8.0 points/cycle | 8.0000 | `rtm_top_tb +test=workload`, 4d7829e |
-| Tile latency (RTL) | ≤ 16 cycles, equal in all tiles | 16 | `rtm_tile_tb`, all 8 runs, f45a1f2 |
-| Tile latency (routed netlist) | ≤ 16 cycles | not run | |
-| Tile setup WNS at SS, placed | ≥ −45 ps (placed), ≥ 0 (sign-off) | +14.6 ps | `rtm_tile_place_5`, RTL 17d1040 |
-| Top setup WNS at SS, placed | ≥ −45 ps (placed), ≥ 0 (sign-off) | −818.5 ps (estimate); −911.1 ps with the committed floorplan | `rtm_top_place_2` and `rtm_top_place_3`, one netlist synthesised from RTL between f45a1f2 and 954850b, before the timing changes of 4d7829e |
-| SRAM read path slack, placed | ≥ 0 | −229.5 ps (estimate) | `rtm_top_place_2` (−232.3 ps in `rtm_top_place_3`) |
-| Tile after clock tree and global route | setup and hold ≥ 0 | setup +10.0 ps at SS, hold +7.8 ps at FF, no overflow, 62.4% utilization | `rtm_tile_grt_3`, RTL 17d1040 |
+| Sustained throughput | ≥ 8.0 points/cycle | 8.0000 | `rtm_top_tb +test=workload`, 39a902a |
+| Tile latency (RTL) | ≤ 16 cycles, equal in all tiles | 16 | `rtm_tile_tb`, all 8 runs, 17d1040 |
+| Tile latency (routed netlist) | ≤ 16 cycles | 16 (bench on the final netlist) | sign-off `gatesim`, `rtm_tile_signoff_2` |
+| Tile setup and hold, routed | ≥ 0 at every corner | setup +27.3 ps at SS, hold +6.0 ps at FF | `rtm_tile_signoff_2`, flow 4c3a271 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `rtm_tile_signoff_2` |
+| Top setup WNS at SS, placed | ≥ −45 ps | −89.3 ps (estimate) | `rtm_top_place_7`, RTL 035c640 |
+| SRAM read path slack, placed | ≥ 0 | −89.3 ps (estimate) | `rtm_top_place_7` |
 | Hold at FF, top | ≥ 0 | not run (no clock tree) | |
-| Tile utilization | 62% final | 58.3% placed | `rtm_tile_place_5` |
-| SLVT share | < 25% at each level | tile 0.2%, top 0% | `rtm_tile_place_5`, `rtm_top_synth_2` |
+| Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_2`; `make check-targets LEVEL=tile` 62.71% |
+| SLVT share | < 25% at each level | tile 1.5%, top 3.1% placed | `rtm_tile_signoff_2`, `rtm_top_place_7` |
+| Tile port register skew | ≤ 30 ps at SS | 16.5 ps | `make check-targets LEVEL=tile` on the routed tile |
 | Tile cells | 27,000 planned (54,000 limit) | 31,349 at synthesis | `rtm_tile_synth`, 17d1040 |
-| Top cells, own logic | 20,000 planned (40,000 limit) | 111,374 at synthesis (69,199 logic, 20,718 flops) | flow synthesis of 4d7829e in the CI run (108,717 for the placed netlist) |
-| Tile outline | 2:1, about 110 × 55 um | 124.9 × 62.9 um core | `rtm_tile_place_5` |
-| Top die | about 480 × 510 um | 581.04 × 534.60 um | `rtm_top_place_2` |
-| Static IR drop | tile 0.5%, top 2.5% | not run | |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top 4d7829e (top 19/20 control) |
-| Coverage | 90% lines and branches | tile 100%, top 100% lines, 99.5% branches | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at both levels | not run | |
+| Top cells, own logic | 20,000 planned (40,000 limit) | 113,683 at synthesis (70,682 logic, 21,616 flops) | `rtm_top_place_7` synthesis, 035c640 |
+| Tile outline | 2:1, about 110 × 55 um | 124.9 × 62.9 um core | `rtm_tile_signoff_2` |
+| Top die | about 480 × 510 um | 581.04 × 534.60 um | `rtm_top_place_7` |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.39% (at its M6 pins); top not run | `rtm_tile_signoff_2` |
+| Tile power | none | 25.5 mW on the bench workload | `rtm_tile_signoff_2` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top 39a902a |
+| Coverage | 90% lines and branches | tile 100% and 100%, top 100% lines, 99.6% branches | sign-off `coverage`, same commits |
+| Flat timing | ≥ 0 across the hierarchy | tile alone +27.3 / +6.0 ps; top not run | `make flat-timing LEVEL=tile` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | |
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, function checks of both levels with mutants, tile flow through placement with its checks, the top's early run |
-| `make tile-place` | tile from RTL through placement, a database per stage in `build/rtm_tile/`; `make tile` continues to the final GDS, whose stages have not yet run through |
-| `make top` | top from RTL through placement (with the tile's views from its placed database), in `build/rtm_top/` |
+| `make ci` | the test command: model tests, lock, the four-state reset simulation, function checks of both levels with coverage and mutants, tile flow through placement with its checks, the top's early run |
+| `make tile` | tile from RTL to the final GDS, a database per stage in `build/rtm_tile/` |
+| `make top` | top from RTL through placement, with the tile's views from its routed database once it exists, in `build/rtm_top/`; `make top-cts`, `top-grt`, `top-route` and `top-final` follow |
+| `make flat-timing`, `make check-targets LEVEL=tile` | the project's own flat timing and target figures |
 | `signoff run signoff/rtm_tile.toml` | the sign-off of a level (also `rtm_top.toml`) |
 | `python3 model/gen_top_vectors.py` | regenerates the top bench vectors (`gen_tile_vectors.py` for the tile) |
 
