@@ -142,8 +142,8 @@ that covers it. Bench runs are named by their plusargs (``rtm_top_tb
      - minor
      - Role registers in the middle of each feeder band; the fallback is
        costed at 7,680 flops (8.1).
-     - placed timing of the SRAM read path at SS: -89.3 ps in
-       rtm_top_place_7 (estimate); its routed slack has not run
+     - placed timing of the SRAM read path at SS: +19.6 ps in
+       rtm_top_place_8 (estimate); its routed slack has not run
    * - M7
      - Free-running SRAM clocks and a broadcast write bus add about
        100 mW.

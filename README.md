@@ -24,7 +24,7 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 The tile is routed and signed off: `signoff run signoff/rtm_tile.toml` gives
 SIGNOFF PASS on its GDS (`rtm_tile_signoff_2`, flow of commit 4c3a271, tile
 RTL 17d1040). The top is placed with ideal clocks but has no clock tree,
-route or sign-off yet. The figures below come from the runs named in each
+route or sign-off yet. Figures are those of main at the commit that records `rtm_top_place_8`. The figures below come from the runs named in each
 row; the run records in [runs/](runs/) give the diagnosis of each.
 
 Closed:
@@ -40,14 +40,12 @@ Closed:
 
 Open, in order:
 
-* Top placed timing. Placement 7 ends at −89.3 ps (TNS −12,768 ps), all
-  of it on SRAM reads into the north role registers, after one repair round
-  on the legal placement; a trial with two more rounds on that placement
-  reached +5.9 and +13.9 ps. The place stage now runs three rounds. Its
-  first run with them (placement 8, on the global placement of run 7 with
-  tile views that carry the tile's wire parasitics) is listed in the table
-  when it has finished. Every top figure rests on the typical-only SRAM
-  view and is an estimate.
+* Top placed timing is met with ideal clocks: +19.6 ps at SS and no
+  failing endpoint after three repair rounds on the legal placement
+  (`rtm_top_place_8`, the place stage alone on the global placement of
+  run 7). A placement from an empty build on the current commit has not
+  yet run to its end. Every top figure rests on the typical-only SRAM
+  view and is an estimate. Hold (−14.7 ps at FF) waits for the clock tree.
 * Top back end. Clock tree, global route, detailed route, GDS, the top's
   sign-off, flat timing across the hierarchy, static IR drop with the bump
   model, power on the workload and the SRAM read path's routed slack have
@@ -71,8 +69,8 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile latency (routed netlist) | ≤ 16 cycles | 16 (bench on the final netlist) | sign-off `gatesim`, `rtm_tile_signoff_2` |
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +27.3 ps at SS, hold +6.0 ps at FF | `rtm_tile_signoff_2`, flow 4c3a271 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `rtm_tile_signoff_2` |
-| Top setup WNS at SS, placed | ≥ −45 ps | −89.3 ps (estimate) | `rtm_top_place_7`, RTL 035c640 |
-| SRAM read path slack, placed | ≥ 0 | −89.3 ps (estimate) | `rtm_top_place_7` |
+| Top setup WNS at SS, placed | ≥ −45 ps | +19.6 ps (estimate) | `rtm_top_place_8`, RTL 035c640 |
+| SRAM read path slack, placed | ≥ 0 | +19.6 ps (estimate) | `rtm_top_place_8` |
 | Hold at FF, top | ≥ 0 | not run (no clock tree) | |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_2`; `make check-targets LEVEL=tile` 62.71% |
 | SLVT share | < 25% at each level | tile 1.5%, top 3.1% placed | `rtm_tile_signoff_2`, `rtm_top_place_7` |
