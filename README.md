@@ -24,8 +24,9 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 The tile is routed and signed off: `signoff run signoff/rtm_tile.toml` gives
 SIGNOFF PASS on its GDS (`rtm_tile_signoff_2`, flow of commit 4c3a271, tile
 RTL 17d1040). The top is placed with ideal clocks but has no clock tree,
-route or sign-off yet. Figures are those of main at the commit that records `rtm_top_place_8`. The figures below come from the runs named in each
-row; the run records in [runs/](runs/) give the diagnosis of each.
+route or sign-off yet. The figures below are those of main at commit
+31e59d2 and come from the runs named in each row; the run records in
+[runs/](runs/) give the diagnosis of each.
 
 Closed:
 
