@@ -220,6 +220,14 @@ ci-flow: tile-ci
 # Own checks
 # ------------------------------------------------------------------
 
+# Both levels from RTL to GDS, the sign-off command on each, and the
+# project's own checks on the final databases. A clean checkout with an
+# empty build/ runs every stage.
+.PHONY: signoff
+
+signoff:
+	NUM_CORES=$(NUM_CORES) bash scripts/make_signoff.sh
+
 # No database or SPEF is named as a prerequisite here, since make
 # would then bring the tile or the top up to date through its stages.
 .PHONY: flat-timing check-targets

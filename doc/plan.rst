@@ -716,3 +716,13 @@ design review table. The project's own scripts cover scan shift through
 every chain, a four-state reset simulation, flat timing, utilization,
 SLVT share, skew and insertion delay, latency on routed netlists, and the
 floorplan rules.
+
+10.1 RTL freeze
+---------------
+
+The RTL is frozen at commit 39a902a: the files that designs/rtm_tile.json
+and designs/rtm_top.json list, and the SRAM models in sim/, as they stand
+there. Both benches pass on it bit for bit, and coverage and mutants run
+in CI from it. After the freeze, an RTL change needs a reason from a
+timing or layout report, a review finding or a failing test, and its
+commit message names that reason.

@@ -11,7 +11,8 @@ tile_build = "build/rtm_tile"
 
 [files]
 synth = "build/rtm_top/1_synth.v"
-odb   = "build/rtm_top/3_place.odb"
+odb   = "build/rtm_top/6_final.odb"
+gds   = "build/rtm_top/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

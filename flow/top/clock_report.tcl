@@ -34,9 +34,8 @@ proc read_top_constraints {} {
 # ------------------------------------------------------------------
 
 # Clock arrival at a pin in ps, {ss value ff value}, midway between
-# early and late as the SDC's helper measures the registers.
-# The helper reads arrivals as they stand, so timing is brought up to
-# date first.
+# early and late as the SDC's helper measures the registers. The
+# helper reads arrivals as they stand, so timing is updated first.
 proc pin_arrival {pin_name} {
   sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
@@ -116,15 +115,19 @@ proc write_clock_reports {prefix} {
   set dbu   [$block getDbUnitsPerMicron]
   set stream [open ${prefix}_clock.txt w]
 
+  # The resizer names hold buffers holdN within the load's module.
   set cells 0
   set area 0.0
+  set hold_buffers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     incr cells
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+      incr hold_buffers
+    }
   }
-  set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
   puts $stream [format "    cells          %8d" $cells]
   puts $stream [format "    area_um2       %8.1f" $area]
   puts $stream [format "    hold_buffers   %8d" $hold_buffers]

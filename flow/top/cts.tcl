@@ -336,6 +336,38 @@ write_clock_reports ${prefix}_tree
 # Repair
 # ------------------------------------------------------------------
 
+# Setup repair swapped the tree's buffers to SLVT, which moved SRAMs
+# up to 85 ps off their registers. The buffers and inverters of each
+# clock network are left alone from here on. The clock gates stay
+# free, since repair_design stops with RSZ-3006 at a dont_touch gate
+# whose enable it would buffer.
+proc clock_network {} {
+  set cells {}
+  foreach port {clk ring_clk} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} continue
+        if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+          lappend cells [sta_name $inst]
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set_dont_touch [get_cells [clock_network]]
+
 repair_design
 report_step $prefix repair_design
 

@@ -27,14 +27,23 @@ set min_routing_layer M2
 set max_routing_layer M7
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# M2 to M4 keep the tile's 0.25 for pin access. The straps on M5 to
+# M7 are already routing blockages, so those layers keep only 0.10: a
+# flat 0.10 overflowed a third as much as a flat 0.25 on the earlier
+# placement.
+set_global_routing_layer_adjustment $min_routing_layer-M4 0.25
+set_global_routing_layer_adjustment M5-$max_routing_layer 0.10
 
 pin_access
 
+# On the earlier placement the SRAM band still overflowed by 452,000
+# after three rounds, at about seven minutes a round. The route is kept,
+# with its overflow in the summary, so that repair and reports run.
 utl::teeFileBegin ${prefix}_congestion.txt
 global_route \
   -verbose \
-  -congestion_iterations 30 \
+  -congestion_iterations 10 \
+  -allow_congestion \
   -congestion_report_file ${prefix}_congestion.rpt
 utl::teeFileEnd
 
@@ -86,3 +95,16 @@ write_db $build_dir/5_1_grt.odb
 
 write_stage_reports $prefix
 write_clock_reports $prefix
+
+# Total overflow of the first route and of each repair round.
+set summary [open ${prefix}_summary.txt a]
+foreach {label suffix} {route "" repair_1 _repair_1 repair_2 _repair_2} {
+  set stream [open ${prefix}_congestion$suffix.txt]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
+    error "no congestion total in ${prefix}_congestion$suffix.txt"
+  }
+  puts $summary [format "overflow_%-8s %s" $label $overflow]
+}
+close $summary

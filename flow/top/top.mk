@@ -166,9 +166,9 @@ TOP_STAGE_RUN = mkdir -p $(TOP_LOG) $(TOP_BUILD)/reports && \
 TOP_TREE_TCL  := flow/top/clock_report.tcl flow/common/reports.tcl
 TILE_GDS      ?= build/rtm_tile/6_final.gds
 
-# Detailed routing takes 4 threads. The count is fixed, since the
+# Detailed routing takes 8 threads. The count is fixed, since the
 # router's result depends on it.
-TOP_ROUTE_CORES ?= 4
+TOP_ROUTE_CORES ?= 8
 
 .PHONY: top-cts top-grt top-route top-final
 
