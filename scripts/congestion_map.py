@@ -56,20 +56,33 @@ def main():
     if not boxes:
         sys.exit(f"congestion_map: no bbox line in {report}")
 
-    scale = 1.0  # pixels per micron
-    width, height = int(die_w * scale) + 1, int(die_h * scale) + 1
-    weight = [0.0] * (width * height)
+    # Overflow is summed in squares of BIN um and drawn on a square-root
+    # scale, two pixels a micron.
+    bin_um, scale = 4.0, 2
+    columns, rows = int(die_w / bin_um) + 1, int(die_h / bin_um) + 1
+    weight = [0.0] * (columns * rows)
     per_layer = Counter()
     places = Counter()
     for x1, y1, x2, y2, layer, amount in boxes:
         per_layer[layer] += 1
         places[(int(x1 // 20) * 20, int(y1 // 20) * 20)] += amount
-        for y in range(int(y1 * scale), min(height, int(y2 * scale) + 1)):
-            row = (height - 1 - y) * width
-            for x in range(int(x1 * scale), min(width, int(x2 * scale) + 1)):
-                weight[row + x] += amount
+        column, row = int((x1 + x2) / 2 / bin_um), int((y1 + y2) / 2 / bin_um)
+        if 0 <= column < columns and 0 <= row < rows:
+            weight[row * columns + column] += amount
     top = max(weight)
-    pixels = [255 - int(200 * w / top) if w else 255 for w in weight]
+    size = int(bin_um * scale)
+    width, height = columns * size, rows * size
+    pixels = [255] * (width * height)
+    for row in range(rows):
+        for column in range(columns):
+            amount = weight[row * columns + column]
+            if not amount:
+                continue
+            value = 230 - int(230 * (amount / top) ** 0.5)
+            for y in range((rows - 1 - row) * size, (rows - row) * size):
+                base = y * width
+                for x in range(column * size, (column + 1) * size):
+                    pixels[base + x] = value
     write_png(out, pixels, width, height)
 
     print(f"congested cells: {len(boxes)}")

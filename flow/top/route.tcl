@@ -33,7 +33,11 @@ global_connect
 # Detailed route
 # ------------------------------------------------------------------
 
+# The router stops after 20 iterations, so that a route which does not
+# converge still leaves a database, whose violations the sign-off then
+# reports. The tile converged in 7.
 detailed_route \
+  -droute_end_iter 20 \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
