@@ -12,7 +12,7 @@ boundary save and restore on four 256x128 SRAMs, and the configuration ring.
 
 ![rtm_top after placement: tiles north and south, plane SRAMs in the middle, strip SRAMs east](doc/images/rtm_top_placed.png)
 
-The picture is the legally placed top of run `rtm_top_place_7`. The routed
+The picture is the legally placed top of run `rtm_top_place_9`. The routed
 tile is in [doc/images/rtm_tile_routed.png](doc/images/rtm_tile_routed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -23,40 +23,43 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 The tile is routed and signed off: `signoff run signoff/rtm_tile.toml` gives
 SIGNOFF PASS on its GDS (`rtm_tile_signoff_2`, flow of commit 4c3a271, tile
-RTL 17d1040). The top is placed with ideal clocks but has no clock tree,
-route or sign-off yet. The figures below are those of main at commit
-31e59d2 and come from the runs named in each row; the run records in
-[runs/](runs/) give the diagnosis of each.
+RTL 17d1040), and a rebuild from an empty `build/` on another machine gave
+the same figures and SIGNOFF PASS again (28 checks). The top is placed and
+has a clock tree, but misses setup and hold with it, and is not yet routed.
+The RTL is frozen at 39a902a (specification, Section 10.1). The figures
+below come from the runs named in each row, on the commits named there; the
+run records in [runs/](runs/) give the diagnosis of each.
 
 Closed:
 
 * Tile back end. Clock tree, global route, detailed route, GDS and the whole
   sign-off at every corner and in both modes, with `runs/signoff.csv`
   recording its figures.
-* Top RTL timing. The paths that crossed the die twice are gone: advance is
-  decided two cycles ahead and carried by a register beside each unit, the
-  strip stage closes the restore port itself, each feeder keeps a copy of
-  the other half's centre column, the row selects are copied beside their
-  SRAMs, and each tile has two reset registers.
+* Top placement with ideal clocks. From an empty build on commit d2f58bc:
+  +18.2 ps setup at SS, TNS 0, SRAM read path +18.2 ps (`rtm_top_place_9`).
+* RTL freeze. After it, an RTL change names its reason in its commit.
+* `make signoff` takes both levels to GDS and runs the sign-off command and
+  the project's own checks (`scripts/make_signoff.sh`). It has not yet run
+  from a clean checkout to its end.
 
 Open, in order:
 
-* Top placed timing is met with ideal clocks: +19.6 ps at SS and no
-  failing endpoint after three repair rounds on the legal placement
-  (`rtm_top_place_8`, the place stage alone on the global placement of
-  run 7). A placement from an empty build on the current commit has not
-  yet run to its end. Every top figure rests on the typical-only SRAM
-  view and is an estimate. Hold (−14.7 ps at FF) waits for the clock tree.
-* Top back end. Clock tree, global route, detailed route, GDS, the top's
-  sign-off, flat timing across the hierarchy, static IR drop with the bump
-  model, power on the workload and the SRAM read path's routed slack have
-  not run. The stages exist (`make top-cts`, `top-grt`, `top-route`,
-  `top-final`) and have been tried only on an older placement.
-* Size. The top's own logic synthesises to 113,683 cells against the
+* Top clock tree. The tree builder's tree gives a register latency of 721
+  to 927 ps at SS (skew 206 ps), mostly delay buffers that it adds to
+  balance its branches. After repair the top misses setup by 146.0 ps at SS
+  (the SRAM read paths into the role registers) and hold by 170.4 ps at FF
+  with 23,354 hold buffers (`rtm_top_cts_1`). Splitting the wide clock
+  gates by place did not shorten the tree and was dropped.
+* Top back end. Global route, detailed route, GDS, the top's sign-off, flat
+  timing across the hierarchy, static IR drop with the bump model (R8),
+  power on the workload (M7) and the SRAM read path's routed slack (M6)
+  have not run to their end. A global route of the placed top without a
+  tree overflowed by 179,802 in the middle of the SRAM band, where the role
+  selects gather the read data (`rtm_top_grt_probe_1`).
+* Size. The top's own logic synthesises to 113,629 cells against the
   40,000 of the limits file, and the tile to 31,349 against 27,000, so the
   corrected planned sizes stand in the specification (Section 9). The
   size check of the top fails and is listed in `signoff/pending`.
-* RTL freeze has not been declared, since the top has not been routed.
 
 ## Targets and results
 
@@ -70,16 +73,17 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile latency (routed netlist) | ≤ 16 cycles | 16 (bench on the final netlist) | sign-off `gatesim`, `rtm_tile_signoff_2` |
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +27.3 ps at SS, hold +6.0 ps at FF | `rtm_tile_signoff_2`, flow 4c3a271 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `rtm_tile_signoff_2` |
-| Top setup WNS at SS, placed | ≥ −45 ps | +19.6 ps (estimate) | `rtm_top_place_8`, RTL 035c640 |
-| SRAM read path slack, placed | ≥ 0 | +19.6 ps (estimate) | `rtm_top_place_8` |
-| Hold at FF, top | ≥ 0 | not run (no clock tree) | |
+| Top setup WNS at SS, placed | ≥ −45 ps | +18.2 ps (estimate) | `rtm_top_place_9`, d2f58bc, RTL 39a902a |
+| Top setup WNS at SS, clock tree | ≥ 0 | −146.0 ps (estimate) | `rtm_top_cts_1`, bdaecf1 |
+| SRAM read path slack | ≥ 0 | +18.2 ps placed, −146.0 ps with the tree (estimates) | `rtm_top_place_9`, `rtm_top_cts_1` |
+| Hold at FF, top | ≥ 0 | −170.4 ps with the tree, 23,354 hold buffers (estimate) | `rtm_top_cts_1`, bdaecf1 |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_2`; `make check-targets LEVEL=tile` 62.71% |
-| SLVT share | < 25% at each level | tile 1.5%, top 3.1% placed | `rtm_tile_signoff_2`, `rtm_top_place_7` |
+| SLVT share | < 25% at each level | tile 1.5%, top 4.3% placed, 5.2% with the tree | `rtm_tile_signoff_2`, `rtm_top_place_9`, `rtm_top_cts_1` |
 | Tile port register skew | ≤ 30 ps at SS | 16.5 ps | `make check-targets LEVEL=tile` on the routed tile |
 | Tile cells | 27,000 planned (54,000 limit) | 31,349 at synthesis | `rtm_tile_synth`, 17d1040 |
-| Top cells, own logic | 20,000 planned (40,000 limit) | 113,683 at synthesis (70,682 logic, 21,616 flops) | `rtm_top_place_7` synthesis, 035c640 |
+| Top cells, own logic | 20,000 planned (40,000 limit) | 113,629 at synthesis (70,616 logic, 21,616 flops) | `rtm_top_place_9` synthesis, RTL 39a902a |
 | Tile outline | 2:1, about 110 × 55 um | 124.9 × 62.9 um core | `rtm_tile_signoff_2` |
-| Top die | about 480 × 510 um | 581.04 × 534.60 um | `rtm_top_place_7` |
+| Top die | about 480 × 510 um | 581.04 × 534.60 um | `rtm_top_place_9` |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.39% (at its M6 pins); top not run | `rtm_tile_signoff_2` |
 | Tile power | none | 25.5 mW on the bench workload | `rtm_tile_signoff_2` |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top 39a902a |
@@ -94,6 +98,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | `make ci` | the test command: model tests, lock, the four-state reset simulation, function checks of both levels with coverage and mutants, tile flow through placement with its checks, the top's early run |
 | `make tile` | tile from RTL to the final GDS, a database per stage in `build/rtm_tile/` |
 | `make top` | top from RTL through placement, with the tile's views from its routed database once it exists, in `build/rtm_top/`; `make top-cts`, `top-grt`, `top-route` and `top-final` follow |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own checks on the final databases, with one line per step in `build/signoff_all/summary.txt` |
 | `make flat-timing`, `make check-targets LEVEL=tile` | the project's own flat timing and target figures |
 | `signoff run signoff/rtm_tile.toml` | the sign-off of a level (also `rtm_top.toml`) |
 | `python3 model/gen_top_vectors.py` | regenerates the top bench vectors (`gen_tile_vectors.py` for the tile) |
