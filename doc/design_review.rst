@@ -142,8 +142,9 @@ that covers it. Bench runs are named by their plusargs (``rtm_top_tb
      - minor
      - Role registers in the middle of each feeder band; the fallback is
        costed at 7,680 flops (8.1).
-     - placed timing of the SRAM read path at SS: +19.6 ps in
-       rtm_top_place_8 (estimate); its routed slack has not run
+     - timing of the SRAM read path at SS: +18.2 ps placed with ideal
+       clocks in rtm_top_place_9, −146.0 ps after the clock tree in
+       rtm_top_cts_1 (estimates); its routed slack has not run
    * - M7
      - Free-running SRAM clocks and a broadcast write bus add about
        100 mW.
