@@ -32,3 +32,4 @@ rtm_top_place_9,rtm_top,place,18.2,0.0,-14.3,,,25015,d2f58bc,empty build on RTL 
 rtm_top_cts_1,rtm_top,cts,-146.0,-157855.4,-170.4,,,27769,bdaecf1,tree builder's tree on placement 9; latency 721-927 ps at SS (skew 206); 23354 hold buffers; SRAM read paths lead
 rtm_top_grt_probe_1,rtm_top,grt,,,,179802,,,9c4b1e8,global route alone on the placed top without a tree; overflow in the middle of the SRAM band where the role selects gather the read data
 rtm_tile_signoff_3,rtm_tile,signoff,27.3,0.0,6.0,0,0,4896,d2f58bc,rebuild from an empty build on a new machine; SIGNOFF PASS with 28 checks; own tile checks pass
+rtm_top_signoff_cts_1,rtm_top,signoff,,,,,,26922,bdaecf1,checks without routing on the tree database: equiv failed on the tiles' scan inputs and grid on 13094 open supply pins of the dont_touch clock network; both fixed

@@ -6,13 +6,17 @@ include  = "signoff/rtm_top.limits.toml"
 design   = "designs/rtm_top.json"
 patience = 4
 
+# top_odb and top_gds may name an earlier stage for a partial run
+# (-D top_odb=build/rtm_top/5_1_grt.odb).
 [vars]
 tile_build = "build/rtm_tile"
+top_odb    = "build/rtm_top/6_final.odb"
+top_gds    = "build/rtm_top/6_final.gds"
 
 [files]
 synth = "build/rtm_top/1_synth.v"
-odb   = "build/rtm_top/6_final.odb"
-gds   = "build/rtm_top/6_final.gds"
+odb   = "$top_odb"
+gds   = "$top_gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -86,11 +90,14 @@ lib  = { slow = "$tile_build/views/rtm_tile_ss.lib", typical = "$tile_build/view
 # Inserted logic
 # ------------------------------------------------------------------
 
+# The flow splices each tile's four chains into the top's chain of its
+# lane, where synthesis ties the tile's scan inputs low. A tile reads
+# them only while scan_en is high.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains, the tiles' chains among them, are added by the flow after synthesis"
 
 # ------------------------------------------------------------------
 # Crossings

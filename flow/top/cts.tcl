@@ -385,6 +385,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# global_connect passes over dont_touch cells, which left the clock
+# network's supply pins open, so the mark comes off first.
+unset_dont_touch [get_cells [clock_network]]
 global_connect
 estimate_parasitics -placement
 read_top_constraints

@@ -27,6 +27,14 @@ foreach tag $vt_tags {
 }
 filler_placement $fillers
 check_placement
+
+# A database from an earlier clock tree stage may still hold dont_touch
+# cells, whose supply pins global_connect passes over.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 # ------------------------------------------------------------------
