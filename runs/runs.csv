@@ -30,6 +30,6 @@ rtm_top_place_7_trial,rtm_top,place,13.9,0.0,-14.5,,,24990,035c640,trial on plac
 rtm_top_place_8,rtm_top,place,19.6,0.0,-14.7,,,,035c640,place stage alone on the global placement of place_7 with three repair rounds and tile views with wire delay; SRAM read +19.6 ps
 rtm_top_place_9,rtm_top,place,18.2,0.0,-14.3,,,25015,d2f58bc,empty build on RTL 39a902a; 113629 cells at synthesis; three repair rounds; SRAM read +18.2 ps
 rtm_top_cts_1,rtm_top,cts,-146.0,-157855.4,-170.4,,,27769,bdaecf1,tree builder's tree on placement 9; latency 721-927 ps at SS (skew 206); 23354 hold buffers; SRAM read paths lead
-rtm_top_grt_probe_1,rtm_top,grt,,,,179802,,,9c4b1e8,global route alone on the placed top without a tree; overflow in the middle of the SRAM band where the role selects gather the read data
+rtm_top_grt_probe_1,rtm_top,grt,,,,179802,,,d2f58bc,global route alone on the placed top without a tree; overflow in the middle of the SRAM band where the role selects gather the read data
 rtm_tile_signoff_3,rtm_tile,signoff,27.3,0.0,6.0,0,0,4896,d2f58bc,rebuild from an empty build on a new machine; SIGNOFF PASS with 28 checks; own tile checks pass
 rtm_top_signoff_cts_1,rtm_top,signoff,,,,,,26922,bdaecf1,checks without routing on the tree database: equiv failed on the tiles' scan inputs and grid on 13094 open supply pins of the dont_touch clock network; both fixed

@@ -56,6 +56,11 @@ Open, in order:
   have not run to their end. A global route of the placed top without a
   tree overflowed by 179,802 in the middle of the SRAM band, where the role
   selects gather the read data (`rtm_top_grt_probe_1`).
+* Top sign-off. The checks that need no routing ran on the tree database
+  (`rtm_top_signoff_cts_1`): placement, macros, structure and crossings
+  passed; the open supply pins of the clock network and the tiles' scan
+  inputs in the equivalence check were fixed after it (equiv then passed),
+  and slack, power and drop wait for routing.
 * Size. The top's own logic synthesises to 113,629 cells against the
   40,000 of the limits file, and the tile to 31,349 against 27,000, so the
   corrected planned sizes stand in the specification (Section 9). The
@@ -72,7 +77,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile latency (RTL) | ≤ 16 cycles, equal in all tiles | 16 | `rtm_tile_tb`, all 8 runs, 17d1040 |
 | Tile latency (routed netlist) | ≤ 16 cycles | 16 (bench on the final netlist) | sign-off `gatesim`, `rtm_tile_signoff_2` |
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +27.3 ps at SS, hold +6.0 ps at FF | `rtm_tile_signoff_2`, flow 4c3a271 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `rtm_tile_signoff_2` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks on a rebuild from an empty build | `rtm_tile_signoff_2`, `rtm_tile_signoff_3` (d2f58bc) |
 | Top setup WNS at SS, placed | ≥ −45 ps | +18.2 ps (estimate) | `rtm_top_place_9`, d2f58bc, RTL 39a902a |
 | Top setup WNS at SS, clock tree | ≥ 0 | −146.0 ps (estimate) | `rtm_top_cts_1`, bdaecf1 |
 | SRAM read path slack | ≥ 0 | +18.2 ps placed, −146.0 ps with the tree (estimates) | `rtm_top_place_9`, `rtm_top_cts_1` |
@@ -89,7 +94,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top 39a902a |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% lines, 99.6% branches | sign-off `coverage`, same commits |
 | Flat timing | ≥ 0 across the hierarchy | tile alone +27.3 / +6.0 ps; top not run | `make flat-timing LEVEL=tile` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top: placement, macros, structure, crossings and equiv pass on the tree database, the rest not run (no routing) | `rtm_tile_signoff_3`, `rtm_top_signoff_cts_1` |
 
 ## Using it
 
