@@ -49,13 +49,23 @@ Open, in order:
   balance its branches. After repair the top misses setup by 146.0 ps at SS
   (the SRAM read paths into the role registers) and hold by 170.4 ps at FF
   with 23,354 hold buffers (`rtm_top_cts_1`). Splitting the wide clock
-  gates by place did not shorten the tree and was dropped.
+  gates by place did not shorten the tree and was dropped. A study of the
+  tree step (`rtm_top_cts_study_1`) traced the latency to the builder's
+  one H-tree over all clock gates and its padding up to the latest gated
+  subtree. A root branch of its own for the seven widest gates, an
+  unbalance ratio of 1.0 and SLVT clock buffers took the mean from 800 to
+  723 ps and the skew from 268 to 227 ps at the tree step, and setup
+  there from −374.0 to −232.8 ps; the block is in the record and has not
+  yet run through the whole stage.
 * Top back end. Global route, detailed route, GDS, the top's sign-off, flat
   timing across the hierarchy, static IR drop with the bump model (R8),
   power on the workload (M7) and the SRAM read path's routed slack (M6)
   have not run to their end. A global route of the placed top without a
   tree overflowed by 179,802 in the middle of the SRAM band, where the role
-  selects gather the read data (`rtm_top_grt_probe_1`).
+  selects gather the read data (`rtm_top_grt_probe_1`), and the stage's
+  own global route on the tree database by 162,233 (`rtm_top_grt_1`, 2 h
+  26 min). The role selects' OR of ten buffer rows at one place has to
+  become a chain along the row before the top can route.
 * Top sign-off. The checks that need no routing ran on the tree database
   (`rtm_top_signoff_cts_1`): placement, macros, structure and crossings
   passed; the open supply pins of the clock network and the tiles' scan
