@@ -35,3 +35,4 @@ rtm_tile_signoff_3,rtm_tile,signoff,27.3,0.0,6.0,0,0,4896,d2f58bc,rebuild from a
 rtm_top_signoff_cts_1,rtm_top,signoff,,,,,,26922,bdaecf1,checks without routing on the tree database: equiv failed on the tiles' scan inputs and grid on 13094 open supply pins of the dont_touch clock network; both fixed
 rtm_top_grt_1,rtm_top,grt,,,,162233,,,bdaecf1,global route of the tree database in 2 h 26 min; overflow in the middle of the SRAM band on M4 and M6; repair rounds not finished at this record
 rtm_top_cts_study_1,rtm_top,cts,-232.8,,-157.4,,,,bdaecf1,tree step only: own root branch for the seven wide gates, unbalance ratio 1.0 and SLVT clock buffers; latency mean 800 to 723 ps and skew 268 to 227 ps at SS
+rtm_top_cts_2,rtm_top,cts,-98.7,-98822.1,-119.7,,,27620,d42a700,own root branch for the seven widest clock gates, unbalance ratio 1.0, SLVT clock buffers; latency mean 724 ps, skew 197 ps at SS; 21313 hold buffers

@@ -66,10 +66,80 @@ puts "detached [llength $tile_pins] tile pins and [dict size $sram_gates] SRAM g
 # non-default rules, so the tree is built without them.
 repair_clock_inverters
 
+# The tree builder hangs all clock gates on one H-tree, which reaches a
+# gate at the die centre as late as one at the edge. Gates whose
+# registers span 400 um or more (width plus height) get a root branch of
+# their own, so that their die-wide subtrees start earlier, and all
+# other sinks get a second branch. The builder moves a gate to the
+# middle of its registers only on the port net, so that is done here.
+proc sink_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [pin_location $iterm] x y
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  return $box
+}
+
+proc root_branch {name pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect [[$block findBTerm clk] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+}
+
+set wide_span  400.0
+set wide_pins  {}
+set other_pins {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [sink_box [[$inst findITerm GCLK] getNet]] x0 y0 x1 y1
+    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $inst setPlacementStatus PLACED
+    if {[ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]] >= $wide_span} {
+      lappend wide_pins $iterm
+      continue
+    }
+  }
+  lappend other_pins $iterm
+}
+root_branch clock_root_wide $wide_pins
+root_branch clock_root_rest $other_pins
+puts "root branches: [llength $wide_pins] wide gates, [llength $other_pins] other sinks"
+
+# The gates and branch buffers land on other cells and on SRAMs. They
+# are legalised before the tree is built, or the placement after the
+# tree moves them by up to 50 um and unbalances the two branches.
+detailed_placement
+
+# At the default unbalance ratio of 0.6 the H-tree gave a few leaves to
+# a branch across the die, reached over 400 um of repeaters. At 1.0
+# each branch takes the sinks nearest to it.
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -clustering_unbalance_ratio 1.0 \
   -repair_clock_nets \
   -apply_ndr none
 

@@ -54,9 +54,10 @@ Open, in order:
   one H-tree over all clock gates and its padding up to the latest gated
   subtree. A root branch of its own for the seven widest gates, an
   unbalance ratio of 1.0 and SLVT clock buffers took the mean from 800 to
-  723 ps and the skew from 268 to 227 ps at the tree step, and setup
-  there from −374.0 to −232.8 ps; the block is in the record and has not
-  yet run through the whole stage.
+  723 ps and the skew from 268 to 227 ps at the tree step. Over the whole
+  stage (`rtm_top_cts_2`, now in `flow/top/cts.tcl`) the top then misses
+  setup by 98.7 ps at SS and hold by 119.7 ps at FF with 21,313 hold
+  buffers; no global route has followed that tree yet.
 * Top back end. Global route, detailed route, GDS, the top's sign-off, flat
   timing across the hierarchy, static IR drop with the bump model (R8),
   power on the workload (M7) and the SRAM read path's routed slack (M6)
@@ -89,11 +90,11 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +27.3 ps at SS, hold +6.0 ps at FF | `rtm_tile_signoff_2`, flow 4c3a271 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks on a rebuild from an empty build | `rtm_tile_signoff_2`, `rtm_tile_signoff_3` (d2f58bc) |
 | Top setup WNS at SS, placed | ≥ −45 ps | +18.2 ps (estimate) | `rtm_top_place_9`, d2f58bc, RTL 39a902a |
-| Top setup WNS at SS, clock tree | ≥ 0 | −146.0 ps (estimate) | `rtm_top_cts_1`, bdaecf1 |
-| SRAM read path slack | ≥ 0 | +18.2 ps placed, −146.0 ps with the tree (estimates) | `rtm_top_place_9`, `rtm_top_cts_1` |
-| Hold at FF, top | ≥ 0 | −170.4 ps with the tree, 23,354 hold buffers (estimate) | `rtm_top_cts_1`, bdaecf1 |
+| Top setup WNS at SS, clock tree | ≥ 0 | −98.7 ps (estimate) | `rtm_top_cts_2`, d42a700 with the tree of the study |
+| SRAM read path slack | ≥ 0 | +18.2 ps placed, −94.3 ps with the tree (estimates) | `rtm_top_place_9`, `rtm_top_cts_2` |
+| Hold at FF, top | ≥ 0 | −119.7 ps with the tree, 21,313 hold buffers (estimate) | `rtm_top_cts_2` |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_2`; `make check-targets LEVEL=tile` 62.71% |
-| SLVT share | < 25% at each level | tile 1.5%, top 4.3% placed, 5.2% with the tree | `rtm_tile_signoff_2`, `rtm_top_place_9`, `rtm_top_cts_1` |
+| SLVT share | < 25% at each level | tile 1.5%, top 4.3% placed, 7.2% with the tree | `rtm_tile_signoff_2`, `rtm_top_place_9`, `rtm_top_cts_2` |
 | Tile port register skew | ≤ 30 ps at SS | 16.5 ps | `make check-targets LEVEL=tile` on the routed tile |
 | Tile cells | 27,000 planned (54,000 limit) | 31,349 at synthesis | `rtm_tile_synth`, 17d1040 |
 | Top cells, own logic | 20,000 planned (40,000 limit) | 113,629 at synthesis (70,616 logic, 21,616 flops) | `rtm_top_place_9` synthesis, RTL 39a902a |
