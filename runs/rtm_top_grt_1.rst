@@ -29,12 +29,20 @@ The overflow is that of the probe without a tree (179,802,
 rtm_top_grt_probe_1) less what the extra iterations moved, in the same
 place: the middle of the SRAM band, on the horizontal layers M4 and M6.
 
+On global-route parasitics the top then read, before any repair::
+
+    step: global_route   163.4 min  ss_wns -780.6  ss_tns -361172.4
+                                    ff_hold_wns -281.4  ff_hold_tns -244393.4
+
+against -146.0 ps setup and -170.4 ps hold on the tree's placement
+estimate, which is the cost of the detours around the congestion.
+
 3. Not run
 ----------
 
 The repair rounds of the stage were still running when this record was
-written, so the timing on global-route parasitics is not given here.
-Detailed routing of a placement with this overflow has not been tried.
+written. Detailed routing of a placement with this overflow has not
+been tried.
 
 4. Next
 -------

@@ -33,6 +33,6 @@ rtm_top_cts_1,rtm_top,cts,-146.0,-157855.4,-170.4,,,27769,bdaecf1,tree builder's
 rtm_top_grt_probe_1,rtm_top,grt,,,,179802,,,d2f58bc,global route alone on the placed top without a tree; overflow in the middle of the SRAM band where the role selects gather the read data
 rtm_tile_signoff_3,rtm_tile,signoff,27.3,0.0,6.0,0,0,4896,d2f58bc,rebuild from an empty build on a new machine; SIGNOFF PASS with 28 checks; own tile checks pass
 rtm_top_signoff_cts_1,rtm_top,signoff,,,,,,26922,bdaecf1,checks without routing on the tree database: equiv failed on the tiles' scan inputs and grid on 13094 open supply pins of the dont_touch clock network; both fixed
-rtm_top_grt_1,rtm_top,grt,,,,162233,,,bdaecf1,global route of the tree database in 2 h 26 min; overflow in the middle of the SRAM band on M4 and M6; repair rounds not finished at this record
+rtm_top_grt_1,rtm_top,grt,-780.6,-361172.4,-281.4,162233,,,bdaecf1,global route of the tree database in 2 h 26 min; overflow in the middle of the SRAM band on M4 and M6; repair rounds not finished at this record
 rtm_top_cts_study_1,rtm_top,cts,-232.8,,-157.4,,,,bdaecf1,tree step only: own root branch for the seven wide gates, unbalance ratio 1.0 and SLVT clock buffers; latency mean 800 to 723 ps and skew 268 to 227 ps at SS
 rtm_top_cts_2,rtm_top,cts,-98.7,-98822.1,-119.7,,,27620,d42a700,own root branch for the seven widest clock gates, unbalance ratio 1.0, SLVT clock buffers; latency mean 724 ps, skew 197 ps at SS; 21313 hold buffers
