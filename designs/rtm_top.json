@@ -24,6 +24,7 @@
     "rtl/rtm_tile.sv",
     "rtl/rtm_sequencer.sv",
     "rtl/rtm_plane_buffers.sv",
+    "rtl/rtm_role_link.sv",
     "rtl/rtm_role_select.sv",
     "rtl/rtm_feeder.sv",
     "rtl/rtm_input_stage.sv",

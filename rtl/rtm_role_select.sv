@@ -66,12 +66,8 @@ module rtm_role_select #(
   // Selects of the slot whose SRAM data is arriving
   // ------------------------------------------------------------------
 
-  logic [79:0]     y_buffer;
-  logic [29:0]     y_sram;
-  logic [29:0]     center_buffer;
-  logic [2:0]      center_row;
-  logic [2:0]      cross_select;
-  logic            select_clk;
+  logic [79:0] y_buffer;
+  logic        select_clk;
 
   rtm_clock_gate u_select_gate (
     .clk       (clk),
@@ -84,72 +80,87 @@ module rtm_role_select #(
   always_ff @(posedge select_clk) begin
     if (reset) begin
       y_buffer <= '0;
-      center_row <= 3'b000;
-      cross_select <= 3'b000;
     end
     else begin
       y_buffer <= select_y_buffer;
-      center_row <= select_center_row;
-      cross_select <= (HALF == 0) ? select_below_row : select_above_row;
     end
   end
 
-  // One row select per plane buffer and one buffer select per SRAM row,
-  // kept apart so that each sits beside the SRAMs it steers.
+  // Every buffer has its own copy of the row and buffer selects, so
+  // that each copy sits beside the link it steers.
+  logic [9:0][2:0] y_row;
+  logic [9:0][2:0] center_row;
+  logic [9:0][2:0] cross_select;
+  logic [9:0]      center_buffer;
+
   (* keep *)
   always_ff @(posedge select_clk) begin
     if (reset) begin
-      y_sram <= '0;
+      y_row <= '0;
+      center_row <= '0;
+      cross_select <= '0;
       center_buffer <= '0;
     end
     else begin
-      y_sram <= {10{select_y_sram}};
-      center_buffer <= {3{select_center_buffer}};
+      y_row <= {10{select_y_sram}};
+      center_row <= {10{select_center_row}};
+      cross_select <= {10{(HALF == 0) ? select_below_row : select_above_row}};
+      center_buffer <= select_center_buffer;
     end
   end
 
   // ------------------------------------------------------------------
-  // y roles: row select in each buffer, then buffer select
+  // OR chain along the row of buffers
   // ------------------------------------------------------------------
 
-  logic [9:0][127:0] buffer_row;
-  logic [7:0][127:0] y_select;
+  // Each link adds its own buffer's selected rows to ten running words
+  // (eight y roles, centre and cross row) and passes them on. Buffers
+  // 0-4 chain from the west and 9-5 from the east, and the two chains
+  // meet at the middle pair, so no cut of the SRAM band carries more
+  // than ten words per half.
+  logic [10:0][9:0][127:0] west_chain;
+  logic [10:0][9:0][127:0] east_chain;
 
-  always_comb begin
-    for (int b = 0; b < 10; b++) begin
-      buffer_row[b] = '0;
-      for (int s = 0; s < 3; s++) begin
-        buffer_row[b] = buffer_row[b] | ({128{y_sram[3*b + s]}} & read_data[256*(3*b + s) + OWN +: 128]);
-      end
+  assign west_chain[0] = '0;
+  assign east_chain[10] = '0;
+
+  for (genvar b = 0; b < 10; b++) begin : g_link
+    logic [2:0][127:0] sram_data;
+    logic [7:0]        y_take;
+
+    for (genvar s = 0; s < 3; s++) begin : g_sram
+      assign sram_data[s] = read_data[256*(3*b + s) + OWN +: 128];
     end
-    for (int r = 0; r < 8; r++) begin
-      y_select[r] = '0;
-      for (int b = 0; b < 10; b++) begin
-        y_select[r] = y_select[r] | ({128{y_buffer[10*r + b]}} & buffer_row[b]);
-      end
+
+    for (genvar r = 0; r < 8; r++) begin : g_role
+      assign y_take[r] = y_buffer[10*r + b];
     end
-  end
 
-  // ------------------------------------------------------------------
-  // Centre plane: buffer select per SRAM, then row select
-  // ------------------------------------------------------------------
-
-  logic [2:0][127:0] center_sram;
-  logic [127:0]      center_select;
-  logic [127:0]      cross_select_data;
-
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      center_sram[s] = '0;
-      for (int b = 0; b < 10; b++) begin
-        center_sram[s] = center_sram[s] | ({128{center_buffer[10*s + b]}} & read_data[256*(3*b + s) + OWN +: 128]);
-      end
+    if (b < 5) begin : g_west
+      rtm_role_link u_link (
+        .sram_data   (sram_data),
+        .y_row       (y_row[b]),
+        .center_row  (center_row[b]),
+        .cross_row   (cross_select[b]),
+        .y_take      (y_take),
+        .center_take (center_buffer[b]),
+        .chain_in    (west_chain[b]),
+        .chain_out   (west_chain[b+1])
+      );
+      assign east_chain[b] = east_chain[b+1];
     end
-    center_select = '0;
-    cross_select_data = '0;
-    for (int s = 0; s < 3; s++) begin
-      center_select = center_select | ({128{center_row[s]}} & center_sram[s]);
-      cross_select_data = cross_select_data | ({128{cross_select[s]}} & center_sram[s]);
+    else begin : g_east
+      rtm_role_link u_link (
+        .sram_data   (sram_data),
+        .y_row       (y_row[b]),
+        .center_row  (center_row[b]),
+        .cross_row   (cross_select[b]),
+        .y_take      (y_take),
+        .center_take (center_buffer[b]),
+        .chain_in    (east_chain[b+1]),
+        .chain_out   (east_chain[b])
+      );
+      assign west_chain[b+1] = west_chain[b];
     end
   end
 
@@ -157,7 +168,10 @@ module rtm_role_select #(
   // Role registers
   // ------------------------------------------------------------------
 
-  logic role_clk;
+  logic [9:0][127:0] role_words;
+  logic              role_clk;
+
+  assign role_words = west_chain[5] | east_chain[5];
 
   rtm_clock_gate u_role_gate (
     .clk       (clk),
@@ -168,9 +182,9 @@ module rtm_role_select #(
   );
 
   always_ff @(posedge role_clk) begin
-    y_roles <= y_select;
-    center <= center_select;
-    cross_row <= cross_select_data;
+    y_roles <= role_words[7:0];
+    center <= role_words[8];
+    cross_row <= role_words[9];
   end
 
 endmodule

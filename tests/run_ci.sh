@@ -21,6 +21,7 @@ step() {
 step model          python3 -m pytest -q model
 step lock           signoff lock
 step reset          bash -c 'tests/reset_four_state/run.sh && bash tests/test_reset_four_state.sh'
+step role_chain     bash -c 'tests/role_chain/run.sh && bash tests/test_role_chain.sh'
 step tile_function  make --no-print-directory ci-tile-function
 step top_function   make --no-print-directory ci-top-function
 step flow           make --no-print-directory ci-flow
