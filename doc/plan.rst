@@ -310,9 +310,13 @@ old occupants, and both streams run without a bubble.
 4.3 Read and window pipeline
 ----------------------------
 
-Each SRAM read is selected (row select, then a ten-way role select) and
-registered in the same cycle, in role registers at the middle of each
-feeder band. An SRAM's read data is valid only in the cycle after the
+Each SRAM read is selected and registered in the same cycle. Every
+buffer has a link beside its SRAMs that selects its own rows and ORs
+them into ten running words per half (eight y roles, the centre and the
+cross row). The links are chained from both ends of the row of buffers
+to the middle pair, where the two chains are ORed into the role
+registers, so no cut of the SRAM band carries more than ten words a
+half. An SRAM's read data is valid only in the cycle after the
 read. The front end (issue, SRAM read, role registers and window) moves
 with the front-end enable. While it is frozen every SRAM that holds a
 read keeps ``ce_in`` high with the same address, so it repeats the read
@@ -726,3 +730,12 @@ there. Both benches pass on it bit for bit, and coverage and mutants run
 in CI from it. After the freeze, an RTL change needs a reason from a
 timing or layout report, a review finding or a failing test, and its
 commit message names that reason.
+
+The following table lists the RTL changes made after the freeze.
+
+==========  =======================================  =====================
+Commit      Change                                   Reason
+==========  =======================================  =====================
+39c00b7     role selects as an OR chain of links     rtm_top_grt_1, global
+            along the row of buffers                 route overflow 162,233
+==========  =======================================  =====================

@@ -298,8 +298,12 @@ proc tree_leaves {} {
 }
 
 # Targets at SS: a tile leads the register mean by its own latency,
-# and an SRAM meets the 32 registers nearest its clock pin. The anchor
-# is the tile pin or the SRAM's gate.
+# and an SRAM leads the 32 registers nearest its clock pin by 50 ps.
+# The lead goes to the read path into the role registers, the longest
+# from an SRAM, and it eases the SRAM pins' hold. Their address and
+# data come straight from registers beside them. The anchor is the
+# tile pin or the SRAM's gate.
+set sram_lead 50.0
 set latencies [register_latencies]
 set mean_ss [dict get $latencies mean ss]
 set hangs {}
@@ -310,7 +314,7 @@ dict for {gate sram} $sram_gates {
   set clock_pin [$sram findITerm clk]
   lassign [pin_location $clock_pin] x y
   dict set hangs $clock_pin [dict create anchor [$gate findITerm CLK] \
-    target [dict get [neighbour_mean $latencies $x $y 32] ss] offset 80.0]
+    target [expr {[dict get [neighbour_mean $latencies $x $y 32] ss] - $sram_lead}] offset 80.0]
 }
 
 # The register tree reached a few leaves over 400 um of repeaters,
