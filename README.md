@@ -26,7 +26,10 @@ SIGNOFF PASS on its GDS (`rtm_tile_signoff_2`, flow of commit 4c3a271, tile
 RTL 17d1040), and a rebuild from an empty `build/` on another machine gave
 the same figures and SIGNOFF PASS again (28 checks). The top is placed and
 has a clock tree, but misses setup and hold with it, and is not yet routed.
-The RTL is frozen at 39a902a (specification, Section 10.1). The figures
+The RTL is frozen at 39a902a (specification, Section 10.1); the role
+selects were changed after it into an OR chain along the row of buffers
+(39c00b7, reason `rtm_top_grt_1`). CI passed on 39c00b7 (7 steps). The
+figures
 below come from the runs named in each row, on the commits named there; the
 run records in [runs/](runs/) give the diagnosis of each.
 
@@ -65,8 +68,11 @@ Open, in order:
   tree overflowed by 179,802 in the middle of the SRAM band, where the role
   selects gather the read data (`rtm_top_grt_probe_1`), and the stage's
   own global route on the tree database by 162,233 (`rtm_top_grt_1`, 2 h
-  26 min). The role selects' OR of ten buffer rows at one place has to
-  become a chain along the row before the top can route.
+  26 min). The role selects are now an OR chain along the row of
+  buffers (39c00b7). Placed on it, the top misses setup by 173.3 ps at SS,
+  all on the role registers, against +18.2 ps before (`rtm_top_place_10`);
+  its overflow has not been measured yet, as the first probe stopped in
+  pin access (DRT-0073).
 * Top sign-off. The checks that need no routing ran on the tree database
   (`rtm_top_signoff_cts_1`): placement, macros, structure and crossings
   passed; the open supply pins of the clock network and the tiles' scan
@@ -91,7 +97,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks on a rebuild from an empty build | `rtm_tile_signoff_2`, `rtm_tile_signoff_3` (d2f58bc) |
 | Top setup WNS at SS, placed | ≥ −45 ps | +18.2 ps (estimate) | `rtm_top_place_9`, d2f58bc, RTL 39a902a |
 | Top setup WNS at SS, clock tree | ≥ 0 | −98.7 ps (estimate) | `rtm_top_cts_2`, d42a700 with the tree of the study |
-| SRAM read path slack | ≥ 0 | +18.2 ps placed, −94.3 ps with the tree (estimates) | `rtm_top_place_9`, `rtm_top_cts_2` |
+| SRAM read path slack | ≥ 0 | +18.2 ps placed, −94.3 ps with the tree; −173.3 ps placed with the role chain (estimates) | `rtm_top_place_9`, `rtm_top_cts_2`, `rtm_top_place_10` (39c00b7) |
 | Hold at FF, top | ≥ 0 | −119.7 ps with the tree, 21,313 hold buffers (estimate) | `rtm_top_cts_2` |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_2`; `make check-targets LEVEL=tile` 62.71% |
 | SLVT share | < 25% at each level | tile 1.5%, top 4.3% placed, 7.2% with the tree | `rtm_tile_signoff_2`, `rtm_top_place_9`, `rtm_top_cts_2` |
@@ -111,7 +117,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, the four-state reset simulation, function checks of both levels with coverage and mutants, tile flow through placement with its checks, the top's early run |
+| `make ci` | the test command: model tests, lock, the four-state reset simulation, the role chain against the frozen role select, function checks of both levels with coverage and mutants, tile flow through placement with its checks, the top's early run |
 | `make tile` | tile from RTL to the final GDS, a database per stage in `build/rtm_tile/` |
 | `make top` | top from RTL through placement, with the tile's views from its routed database once it exists, in `build/rtm_top/`; `make top-cts`, `top-grt`, `top-route` and `top-final` follow |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, and the project's own checks on the final databases, with one line per step in `build/signoff_all/summary.txt` |
