@@ -134,11 +134,17 @@ detailed_placement
 
 # At the default unbalance ratio of 0.6 the H-tree gave a few leaves to
 # a branch across the die, reached over 400 um of repeaters. At 1.0
-# each branch takes the sinks nearest to it.
+# each branch takes the sinks nearest to it. Level balancing evens the
+# depth of the subtrees below the clock gates: in a copy of the flow on
+# placement 12 it left setup at -152.2 ps and hold at -126.1 ps after
+# repair, where clock tree 3 without it, on placement 11, had -213.6
+# and -149.9 ps. The two placements differ, so the gain is not all
+# the option's.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -balance_levels \
   -clustering_unbalance_ratio 1.0 \
   -repair_clock_nets \
   -apply_ndr none

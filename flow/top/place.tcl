@@ -92,10 +92,11 @@ detailed_placement
 # before it lost 95 ps there. Each round repairs on the legal
 # placement, with a slew margin for the long select wires, and
 # legalises again. On one netlist the rounds ended at -89, +6 and
-# +14 ps.
+# +14 ps. On placement 12 the first two ended at -40.0 and -37.8 ps,
+# so a third round of 20 minutes is no longer run.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
-foreach round {1 2 3} {
+foreach round {1 2} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   detailed_placement
