@@ -14,7 +14,7 @@ on 8 threads::
 A first attempt on 9baf24b stopped when its session ended, in the
 third repair round. Its first two rounds had ended at -40.0 and
 -37.8 ps. flow/top/place.tcl now runs two rounds, which saves about
-20 minutes; this run is of that flow (commit adding this record).
+20 minutes; this run is of that flow (341d5ae).
 
 2. Result
 ---------

@@ -43,5 +43,5 @@ rtm_tile_signoff_4,rtm_tile,signoff,24.6,0.0,6.2,0,0,4895,9668115,rebuild on ano
 rtm_top_cts_3,rtm_top,cts,-207.4,-177900.4,-150.7,,,,9668115,plane SRAMs 120 ps ahead; 18143 hold buffers; latency mean 798 ps, skew 191 ps at SS; worst path sequencer scale register to the input converters
 rtm_top_place_12,rtm_top,place,-31.8,-1240.4,,7687,,,9baf24b,middle pair channel 48 um and die 604.80 um wide; copy of the flow with placed-tile views; overflow from the global route probe
 rtm_top_grt_2,rtm_top,grt,-607.5,-448902.8,-211.5,3913,,,9668115,global route of clock tree 3 in 63 min; stopped before repair since placement 12 replaces the floorplan
-rtm_top_place_13,rtm_top,place,-37.8,-3734.8,-14.2,,,,PLACE13,wide floorplan in the main build with routed-tile views; two repair rounds
+rtm_top_place_13,rtm_top,place,-37.8,-3734.8,-14.2,,,,341d5ae,wide floorplan in the main build with routed-tile views; two repair rounds
 rtm_top_cts_probe_1,rtm_top,cts,-199.0,-179280.2,-116.4,,,,440c0b2,copy of the flow on placement 12 with -balance_levels; hold total -37154.8 ps
