@@ -1,5 +1,6 @@
 # ------------------------------------------------------------------
-# layout_image.py    Picture of the routed tile's GDS
+# layout_image.py    Picture of a routed GDS: the tile's, or the top's
+#                    with a size given (width and height in pixels)
 # ------------------------------------------------------------------
 
 import os
@@ -8,6 +9,7 @@ import sys
 import klayout.lay as lay
 
 gds_path, image_path = sys.argv[1], sys.argv[2]
+width, height = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) > 4 else (1000, 520)
 
 # signal layers by GDS number, lowest first; M2 is left out, since
 # its rails over every row hide the rest at this size
@@ -39,5 +41,5 @@ for (layer, datatype), color in shown.items():
     view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
-view.save_image(image_path, 1000, 520)
+view.save_image(image_path, width, height)
 print(f"{image_path}: {os.path.getsize(image_path)} bytes")

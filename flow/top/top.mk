@@ -62,7 +62,7 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_RUN = TILE_VIEW_DIR=$(TILE_VIEW_DIR) $(OPENROAD) -exit -no_init
 
-.PHONY: top top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-image top-early top-clean
+.PHONY: top top-synth top-floorplan top-scan top-pdn top-global top-place top-report top-image top-routed-image top-early top-clean
 
 top: top-place
 
@@ -149,6 +149,11 @@ TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 top-image: $(TOP_BUILD)/3_place.odb
 	mkdir -p doc/images
 	$(PYTHON_EXE) flow/top/layout_image.py $(TOP_BUILD)/3_place.def doc/images/rtm_top_placed.png $(TOP_IMAGE_LEFS)
+
+# picture of the routed top's wiring, M3 to M6
+top-routed-image: $(TOP_BUILD)/6_final.gds
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/tile/layout_image.py $< doc/images/rtm_top_routed.png 1000 885
 
 # constraints and taps of the placed top
 top-early: $(TOP_BUILD)/3_place.odb
