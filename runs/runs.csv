@@ -46,3 +46,4 @@ rtm_top_grt_2,rtm_top,grt,-607.5,-448902.8,-211.5,3913,,,9668115,global route of
 rtm_top_place_13,rtm_top,place,-37.8,-3734.8,-14.2,,,,341d5ae,wide floorplan in the main build with routed-tile views; two repair rounds
 rtm_top_cts_probe_1,rtm_top,cts,-199.0,-179280.2,-116.4,,,,440c0b2,copy of the flow on placement 12 with -balance_levels; hold total -37154.8 ps
 rtm_top_cts_4,rtm_top,cts,-165.7,-149050.4,-117.2,,,,341d5ae,level balancing; 23886 hold buffers; latency mean 726 ps skew 221 ps at SS; worst path stream inputs into skid registers after hold buffering
+rtm_top_grt_3,rtm_top,grt,-576.8,-659626.3,-213.2,6319,,,217a310,global route of clock tree 4 in 63.5 min; stopped in repair_design; west edge crowded by input hold buffers

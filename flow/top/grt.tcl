@@ -57,16 +57,26 @@ report_step $prefix global_route
 # Repair
 # ------------------------------------------------------------------
 
+# Repair on global-route parasitics is not run for now. On the
+# database of clock tree probe 1, in a copy of the flow, repair_design
+# sat in its first pass for more than 40 minutes with no progress, so
+# the route goes to detailed routing as it stands and its timing
+# misses are left to the sign-off's report.
+set repair_on_global_route 0
+
 # Hold is repaired to 10 ps here, as in the tile, whose hold at FF read
 # 3.5 ps lower once extracted. Legalising the first round's hold
 # buffers moves their neighbours, so a second round repairs what it
 # moved. Setup repair stays on the worst endpoints and is bounded.
 set hold_margin 10
+set repair_rounds {}
+if {$repair_on_global_route} {
+  repair_design
+  report_step $prefix repair_design
+  set repair_rounds {1 2}
+}
 
-repair_design
-report_step $prefix repair_design
-
-foreach round {1 2} {
+foreach round $repair_rounds {
   repair_timing -setup -repair_tns 0 -max_iterations 300
   report_step $prefix repair_setup_$round
   repair_timing -hold -hold_margin $hold_margin
@@ -85,7 +95,9 @@ foreach round {1 2} {
 
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+if {[llength $repair_rounds]} {
+  estimate_parasitics -global_routing
+}
 
 write_db $build_dir/5_1_grt.odb
 
@@ -98,7 +110,11 @@ write_clock_reports $prefix
 
 # Total overflow of the first route and of each repair round.
 set summary [open ${prefix}_summary.txt a]
-foreach {label suffix} {route "" repair_1 _repair_1 repair_2 _repair_2} {
+set labels {route ""}
+foreach round $repair_rounds {
+  lappend labels repair_$round _repair_$round
+}
+foreach {label suffix} $labels {
   set stream [open ${prefix}_congestion$suffix.txt]
   set text [read $stream]
   close $stream
