@@ -59,9 +59,11 @@ report_step $prefix global_route
 
 # Repair on global-route parasitics is not run for now. On the
 # database of clock tree probe 1, in a copy of the flow, repair_design
-# sat in its first pass for more than 40 minutes with no progress, so
-# the route goes to detailed routing as it stands and its timing
-# misses are left to the sign-off's report.
+# took 57 minutes for 633 buffers, and the first setup round then took
+# setup from -565.9 to -408.6 ps in 12 minutes. Two rounds with their
+# incremental routes would take this stage past two hours, so the route
+# goes to detailed routing as it stands and its timing misses are left
+# to the sign-off's report.
 set repair_on_global_route 0
 
 # Hold is repaired to 10 ps here, as in the tile, whose hold at FF read
