@@ -47,3 +47,4 @@ rtm_top_place_13,rtm_top,place,-37.8,-3734.8,-14.2,,,,341d5ae,wide floorplan in 
 rtm_top_cts_probe_1,rtm_top,cts,-199.0,-179280.2,-116.4,,,,440c0b2,copy of the flow on placement 12 with -balance_levels; hold total -37154.8 ps
 rtm_top_cts_4,rtm_top,cts,-165.7,-149050.4,-117.2,,,,341d5ae,level balancing; 23886 hold buffers; latency mean 726 ps skew 221 ps at SS; worst path stream inputs into skid registers after hold buffering
 rtm_top_grt_3,rtm_top,grt,-576.8,-659626.3,-213.2,6319,,,217a310,global route of clock tree 4 in 63.5 min; stopped in repair_design; west edge crowded by input hold buffers
+rtm_top_signoff_cts_4,rtm_top,signoff,,,,,,,341d5ae,checks without routing on clock tree 4: placement structure equiv grid macros gatesim pass; crossings fails on a scan chain through a synchroniser first stage; size open

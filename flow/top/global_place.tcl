@@ -125,12 +125,6 @@ proc splice_tile {scan_out_port tile} {
   $bterm connect $net
 }
 
-for {set lane 0} {$lane < 8} {incr lane} {
-  splice_tile "scan_out\[$lane\]" [tile_of_lane $lane]
-}
-
-# The ring chain ends on a top flop. A synchroniser's first stage is
-# moved from its end to its start, where it only receives scan data.
 proc flop_driving {net} {
   set driver [scan_driver $net]
   while {$driver ne ""} {
@@ -177,7 +171,17 @@ proc rotate_first_stages {scan_in_port scan_out_port} {
   error "scan: $scan_out_port still ends on a synchroniser first stage"
 }
 
+# The ring chain ends on a top flop, and each core chain's last top
+# flop feeds its tile's scan input. A synchroniser's first stage found
+# there is moved to the chain's start, where it only receives scan
+# data: on placement 13 the first stage of u_ring's done_off
+# synchroniser, on clk from ring_clk, fed tile 6's scan input, and the
+# sign-off's crossings check failed on it (rtm_top_signoff_cts_4).
 rotate_first_stages {scan_in[8]} {scan_out[8]}
+for {set lane 0} {$lane < 8} {incr lane} {
+  rotate_first_stages "scan_in\[$lane\]" "scan_out\[$lane\]"
+  splice_tile "scan_out\[$lane\]" [tile_of_lane $lane]
+}
 
 # ------------------------------------------------------------------
 # Scan enable tree
