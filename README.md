@@ -12,7 +12,7 @@ boundary save and restore on four 256x128 SRAMs, and the configuration ring.
 
 ![rtm_top after placement: tiles north and south, plane SRAMs in the middle, strip SRAMs east](doc/images/rtm_top_placed.png)
 
-The picture is the legally placed top of run `rtm_top_place_11`. The routed
+The picture is the legally placed top of run `rtm_top_place_13`. The routed
 tile is in [doc/images/rtm_tile_routed.png](doc/images/rtm_tile_routed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -23,11 +23,13 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 The figures below come from the runs named in each row, on the commits
 named there; the run records in [runs/](runs/) give the diagnosis of each.
-The latest build (from an empty `build/` on a new machine) is that of
-commits 7d05f85 to 9baf24b. A CI dry run (`.ci/run` on a clean clone with
-an empty HOME) passed on 12e024f (7 steps); the commits after it change
-the top's floorplan and global placement scripts, which CI does not run,
-the sign-off configuration's bump points, records and documents.
+The tile's build is that of commit 69eba5e (rebuilt from an empty
+`build/`); the top's build runs from the netlist of 7d05f85 through
+placement 13 (341d5ae), clock tree 4 (341d5ae) and global route 4
+(3b475b3). A CI dry run (`.ci/run` on a clean clone with an empty HOME)
+passed on 6c117e4 (7 passed, 0 failed); the commits after it change the
+global route and global placement scripts, which CI does not run,
+records and documents.
 
 Closed:
 
@@ -50,6 +52,17 @@ Closed:
 
 Open, in order:
 
+* Top route. Global route 4 (the stage without repair, on clock tree 4)
+  was running when this README was written, with detailed routing to
+  follow in the same make; neither result is recorded. Global route 3,
+  the same route, ended at an overflow of 6,319 after ten iterations
+  (`rtm_top_grt_3`), most of it at the west edge, where the hold buffers
+  ahead of the input skid registers crowd the stream input pins.
+* Top scan. The sign-off's crossings check failed on clock tree 4: lane
+  6's chain ended on the first stage of a synchroniser, which then fed
+  tile 6's scan input (`rtm_top_signoff_cts_4`). The stitching is fixed
+  in 10b5442, from global placement on, so the current top build still
+  has the fault; `rtm_top:crossings` is in `signoff/pending`.
 * Top congestion. One link per buffer pair took the global overflow of the
   placed top from 179,802 (central select, `rtm_top_grt_probe_1`) to 10,776
   (`rtm_top_grt_probe_2`), and the stage's own route of the tree database
@@ -59,26 +72,32 @@ Open, in order:
   so that channel is now 48 um wide and the die 604.80 um (9baf24b). On
   the same netlist that took the probe's overflow to 7,687 and the placed
   setup to -31.8 ps (`rtm_top_place_12`, in a copy of the flow with the
-  placed tile's views). What is left: the pin edges of pairs 1 to 3, and
-  nets that cross a tile where the route has no upright capacity.
-* Top timing. Placed with ideal clocks the top missed setup by 81.6 ps at
-  SS, all on the role registers (`rtm_top_place_11`, from -173.3 ps in
-  `rtm_top_place_10`), and by 31.8 ps with the wider channel
-  (`rtm_top_place_12`). With the clock tree, which clocks the plane SRAMs
-  120 ps ahead of their registers, it misses setup by 207.4 ps (the image
-  scale register across the die to the input converters) and hold by
-  150.7 ps at FF with 18,143 hold buffers (`rtm_top_cts_3`). The tree's
-  mean latency of 798 ps and skew of 191 ps at SS remain its main cost.
-  On global-route parasitics the tree database read -607.5 ps setup and
-  -211.5 ps hold before repair (`rtm_top_grt_2`). The image scale register
-  needs a copy beside the input stage, and tiles 2 and 3 need their clock
-  feeds balanced at FF as well as SS.
-* Top back end. The main build was placing the wider floorplan
-  (placement 12 with the routed tile's views) when this README was
-  written. Detailed route, GDS, the top's sign-off, flat timing
-  across the hierarchy, static IR drop with the bump model (R8), power on
-  the workload (M7) and the SRAM read path's routed slack (M6) have not
-  run.
+  placed tile's views). Ten congestion iterations then cleared the bars
+  over the tiles that the five-iteration probe had shown (`rtm_top_grt_3`).
+  What is left: the west edge and the pin edges of pairs 1 to 3.
+* Top timing. Placed with ideal clocks on the wide floorplan in the main
+  build, the top misses setup by 37.8 ps, on the role registers
+  (`rtm_top_place_13`). Clock tree 4, built with level balancing, misses
+  setup by 165.7 ps and hold by 117.2 ps at FF with 23,886 hold buffers
+  (`rtm_top_cts_4`; clock tree 3 without it: -207.4 and -150.7 ps). Its
+  mean latency is 726 ps at SS with 221 ps of skew. The worst setup paths
+  are now the stream inputs: the input skid registers clock later than
+  the register that the port budgets are taken at, so at FF the minimum
+  input delay of 0 fails hold there, and up to nine hold buffers ahead of
+  each register then fail setup. On global-route parasitics the database
+  reads -576.8 ps setup and -213.2 ps hold (`rtm_top_grt_3`). Repair on
+  those parasitics took 57 minutes for its first pass in a copy of the
+  flow, so the global route stage does not repair for now. Still needed:
+  the port registers' clocks near the mean at both corners, a copy of the
+  image scale register beside the input stage, and tiles 2 and 3 fed
+  balanced at FF (they arrive 80 ps early there).
+* Top back end. Detailed route, GDS, the top's full sign-off, flat
+  timing across the hierarchy, static IR drop with the bump model (R8),
+  power on the workload (M7) and the SRAM read path's routed slack (M6)
+  have not run. The checks that need no routing ran on clock tree 4:
+  placement, structure, equiv, grid, macros and the bench on the netlist
+  (gatesim, 24 of 24) pass, size is open and crossings failed
+  (`rtm_top_signoff_cts_4`).
 * Size. The top's own logic synthesises to 111,356 cells against the
   40,000 of the limits file, and the tile to 31,349 against 27,000, so the
   corrected planned sizes stand in the specification (Section 9). The
@@ -96,24 +115,24 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile latency (routed netlist) | ≤ 16 cycles | 16 (bench on the final netlist) | sign-off `gatesim`, `rtm_tile_signoff_4` |
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +24.6 ps at SS, hold +6.2 ps at FF | `rtm_tile_signoff_4`, flow of 69eba5e |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on a rebuild from an empty build | `rtm_tile_signoff_4` |
-| Top setup WNS at SS, placed | ≥ −45 ps | −31.8 ps (estimate; placed-tile views) | `rtm_top_place_12`, 9baf24b |
-| Top setup WNS at SS, clock tree | ≥ 0 | −207.4 ps (estimate) | `rtm_top_cts_3`, 9668115 |
-| SRAM read path slack | ≥ 0 | −31.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_12` |
-| Hold at FF, top | ≥ 0 | −150.7 ps with the tree, 18,143 hold buffers (estimate) | `rtm_top_cts_3` |
-| Global route overflow, top | 0 | 3,913 on the tree database, ten iterations (narrow middle channel); 7,687 on placement 12 without the tree, five iterations | `rtm_top_grt_2`, `rtm_top_place_12` |
+| Top setup WNS at SS, placed | ≥ −45 ps | −37.8 ps (estimate) | `rtm_top_place_13`, 341d5ae |
+| Top setup WNS at SS, clock tree | ≥ 0 | −165.7 ps (estimate) | `rtm_top_cts_4`, 341d5ae |
+| SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
+| Hold at FF, top | ≥ 0 | −117.2 ps with the tree, 23,886 hold buffers (estimate) | `rtm_top_cts_4` |
+| Global route overflow, top | 0 | 6,319 on clock tree 4, ten iterations | `rtm_top_grt_3`, 217a310 |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
-| SLVT share | < 25% at each level | tile 1.5%, top 6.9% placed, 9.2% with the tree | `rtm_tile_signoff_3`, `rtm_top_place_11`, `rtm_top_cts_3` |
+| SLVT share | < 25% at each level | tile 1.5%, top 6.0% placed, 8.1% with the tree | `rtm_tile_signoff_3`, `rtm_top_place_13`, `rtm_top_cts_4` |
 | Tile port register skew | ≤ 30 ps at SS | 11.6 ps (sign-off's figure); 16.5 ps by `make check-targets LEVEL=tile` | `rtm_tile_signoff_4`; `rtm_tile_signoff_3` |
 | Tile cells | 27,000 planned (54,000 limit) | 31,349 at synthesis | `rtm_tile_synth`, 17d1040 |
 | Top cells, own logic | 20,000 planned (40,000 limit) | 111,356 at synthesis (76,905 logic, 21,684 flops) | `rtm_top_place_11`, 7d05f85 |
 | Tile outline | 2:1, about 110 × 55 um | 124.9 × 62.9 um core | `rtm_tile_signoff_4` |
-| Top die | about 480 × 510 um | 604.80 × 534.60 um | `rtm_top_place_12` |
+| Top die | about 480 × 510 um | 604.80 × 534.60 um | `rtm_top_place_13` |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.39% (at its M6 pins); top not run | `rtm_tile_signoff_4` |
 | Tile power | none | 25.5 mW on the bench workload | `rtm_tile_signoff_4` |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top 7d05f85 |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% lines, 99.6% branches | sign-off `coverage`, tile 17d1040, top 39a902a |
 | Flat timing | ≥ 0 across the hierarchy | tile alone +27.3 / +6.0 ps; top not run | `make flat-timing LEVEL=tile` on the build of `rtm_tile_signoff_3` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top: placement, macros, structure, crossings and equiv passed on an earlier tree database, the rest not run (no routing) | `rtm_tile_signoff_4`, `rtm_top_signoff_cts_1` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top on clock tree 4: placement, macros, grid, structure, equiv and gatesim pass, size open, crossings failed; the rest not run (no routing) | `rtm_tile_signoff_4`, `rtm_top_signoff_cts_4` |
 
 ## Using it
 
