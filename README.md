@@ -27,9 +27,8 @@ The tile's build is that of commit 69eba5e (rebuilt from an empty
 `build/`); the top's build runs from the netlist of 7d05f85 through
 placement 13 (341d5ae), clock tree 4 (341d5ae) and global route 4
 (3b475b3). A CI dry run (`.ci/run` on a clean clone with an empty HOME)
-passed on 6c117e4 (7 passed, 0 failed); the commits after it change the
-global route and global placement scripts, which CI does not run,
-records and documents.
+passed on 10b5442 (7 passed, 0 failed); the commits after it change
+records and documents only.
 
 Closed:
 
@@ -53,11 +52,13 @@ Closed:
 Open, in order:
 
 * Top route. Global route 4 (the stage without repair, on clock tree 4)
-  was running when this README was written, with detailed routing to
-  follow in the same make; neither result is recorded. Global route 3,
-  the same route, ended at an overflow of 6,319 after ten iterations
-  (`rtm_top_grt_3`), most of it at the west edge, where the hold buffers
-  ahead of the input skid registers crowd the stream input pins.
+  ended at an overflow of 6,319 after ten iterations (`rtm_top_grt_4`),
+  most of it at the west edge, where the hold buffers ahead of the input
+  skid registers crowd the stream input pins. Detailed routing of it was
+  running when this README was written; its result is not recorded. On
+  global-route parasitics the clock skew grows to 396 ps at SS and 1,437
+  lines of slew and capacitance misses stand, such as a 935 ps SRAM read
+  net, which repair on those parasitics would buffer.
 * Top scan. The sign-off's crossings check failed on clock tree 4: lane
   6's chain ended on the first stage of a synchroniser, which then fed
   tile 6's scan input (`rtm_top_signoff_cts_4`). The stitching is fixed
@@ -119,7 +120,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Top setup WNS at SS, clock tree | ≥ 0 | −165.7 ps (estimate) | `rtm_top_cts_4`, 341d5ae |
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
 | Hold at FF, top | ≥ 0 | −117.2 ps with the tree, 23,886 hold buffers (estimate) | `rtm_top_cts_4` |
-| Global route overflow, top | 0 | 6,319 on clock tree 4, ten iterations | `rtm_top_grt_3`, 217a310 |
+| Global route overflow, top | 0 | 6,319 on clock tree 4, ten iterations | `rtm_top_grt_4`, 3b475b3 |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
 | SLVT share | < 25% at each level | tile 1.5%, top 6.0% placed, 8.1% with the tree | `rtm_tile_signoff_3`, `rtm_top_place_13`, `rtm_top_cts_4` |
 | Tile port register skew | ≤ 30 ps at SS | 11.6 ps (sign-off's figure); 16.5 ps by `make check-targets LEVEL=tile` | `rtm_tile_signoff_4`; `rtm_tile_signoff_3` |
