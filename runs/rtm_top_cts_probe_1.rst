@@ -44,3 +44,17 @@ The placements differ, so not all of the change is the option's.
 Hold improves by 34 ps and its total by half; setup is 8 ps better
 once legalised. flow/top/cts.tcl takes the option from this probe.
 Legalising the hold buffers cost 47 ps of setup in this probe.
+
+4. Global route in the copy
+---------------------------
+
+flow/top/grt.tcl of 217a310 (with repair) then ran on this probe's
+database in the same copy, on 4 threads. From its steps report::
+
+    global_route     72.4 min  ss_wns -556.9  ff_hold_wns -284.5  overflow 7,780
+    repair_design   129.4 min  ss_wns -565.9  ff_hold_wns -292.2  (633 buffers)
+    repair_setup_1  141.6 min  ss_wns -408.6  ff_hold_wns -305.2
+
+The first hold repair (6,574 endpoints at -305.2 ps) then printed no
+iteration past its first line for 142 minutes, and the run was
+stopped. These timings are why flow/top/grt.tcl no longer repairs.
