@@ -49,3 +49,4 @@ rtm_top_cts_4,rtm_top,cts,-165.7,-149050.4,-117.2,,,,341d5ae,level balancing; 23
 rtm_top_grt_3,rtm_top,grt,-576.8,-659626.3,-213.2,6319,,,217a310,global route of clock tree 4 in 63.5 min; stopped in repair_design; west edge crowded by input hold buffers
 rtm_top_signoff_cts_4,rtm_top,signoff,,,,,,,341d5ae,checks without routing on clock tree 4: placement structure equiv grid macros gatesim pass; crossings fails on a scan chain through a synchroniser first stage; size open
 rtm_top_grt_4,rtm_top,grt,-576.8,-659626.3,-213.2,6319,,,3b475b3,no repair on global-route parasitics; skew 396 ps at SS on its parasitics; 1437 slew and capacitance lines; detailed route follows
+rtm_top_route_1,rtm_top,route,,,,,150606,,3b475b3,first detailed route iteration of global route 4 in 80.5 min on 8 threads; stopped with the session

@@ -54,8 +54,11 @@ Open, in order:
 * Top route. Global route 4 (the stage without repair, on clock tree 4)
   ended at an overflow of 6,319 after ten iterations (`rtm_top_grt_4`),
   most of it at the west edge, where the hold buffers ahead of the input
-  skid registers crowd the stream input pins. Detailed routing of it was
-  running when this README was written; its result is not recorded. On
+  skid registers crowd the stream input pins. Its detailed routing took
+  80.5 minutes for the first iteration on 8 threads and ended it at
+  150,606 violations, most on M2 (`rtm_top_route_1`); the route was
+  still running when this README was written, and does not finish in
+  this build. On
   global-route parasitics the clock skew grows to 396 ps at SS and 1,437
   lines of slew and capacitance misses stand, such as a 935 ps SRAM read
   net, which repair on those parasitics would buffer.
