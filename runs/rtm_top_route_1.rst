@@ -12,7 +12,7 @@ before the route can finish, and the run stops with it.
 2. Result
 ---------
 
-Fill and pin access took about 15 minutes. The first (0th) iteration
+Fill and pin access took about 19 minutes. The first (0th) iteration
 took 80.5 minutes (10 h 11 min of CPU) with a peak of 20.7 GB, and
 ended at 150,606 violations. From 5_2_route.log::
 
