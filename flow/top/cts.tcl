@@ -222,10 +222,17 @@ proc clock_taps {} {
 # of the tree and drives the wire to the pin. Long feeds get repeaters
 # every 150 um. The tap is the latest whose arrival, with the buffers
 # and wire, stays at or below the aim, taken from the nearest taps
-# first. Each 150 um stage is taken at 25 ps for its buffer, 0.15 ps a
-# micron and 1.2e-3 ps a square micron for its wire, from M5's
-# resistance and capacitance. Where no tap is early enough, the
-# earliest one is used.
+# first; the search widens until a tap comes within 30 ps of the aim,
+# or keeps the best found. Each 150 um stage is taken at 25 ps for its
+# buffer, 0.15 ps a micron and 1.2e-3 ps a square micron for its wire,
+# from M5's resistance and capacitance. Where no tap is early enough,
+# the earliest one is used.
+#
+# In clock tree 4 the search stopped at the nearest taps, and tiles 2
+# and 3 took 18 and 16 delay cells. A delay cell's delay at FF is
+# 0.57 of its delay at SS, where the tree's buffers keep 0.65 and its
+# wires all, so those tiles came 80 ps early at FF while right at SS.
+# A later tap further off gives the same delay with more wire.
 proc feed_estimate {arrival distance} {
   set stages [expr {max(1, int(ceil($distance / 150.0)))}]
   set length [expr {$distance / $stages}]
@@ -250,7 +257,7 @@ proc place_feed {feed anchor aim taps} {
         set best [list $net $estimate $tap_x $tap_y]
       }
     }
-    if {$best ne ""} break
+    if {$best ne "" && [lindex $best 1] >= $aim - 30.0} break
   }
   if {$best eq ""} {
     puts "feed of [pin_name $anchor]: no tap reaches $aim ps"
@@ -450,7 +457,10 @@ proc clock_network {} {
 
 set_dont_touch [get_cells [clock_network]]
 
-repair_design
+# The same wire and slew limits as in placement. On the parasitics of
+# global route 3, which has no repair of its own, 1,437 pins broke a
+# slew or capacitance limit; the margins leave room for the detours.
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin 20
 report_step $prefix repair_design
 
 # Thousands of endpoints fail by RTL depth, so setup repair works on
@@ -460,7 +470,22 @@ report_step $prefix repair_setup
 
 # Hold is repaired to 5 ps here and to 10 after global route, as in
 # the tile.
+#
+# The port budgets count from one reference register, whose clock path
+# gets no pessimism removal against the capturing register's: the 5%
+# derates on about 500 ps of latency at FF cost some 50 ps of hold on
+# every input. With BUFx2 the resizer put up to eight cells on each
+# stream input (clock tree 4: 23,886 hold buffers, 13,449 of them
+# within 100 um of the west edge, where global route overflowed most).
+# The kit's delay cells HB1xp67 to HB4xp67 are barred with the other
+# fractional cells; freed for this repair alone, the resizer picks
+# HB4xp67_ASAP7_75t_R, which gives about 2.3 times the delay of a BUFx2
+# at FF. They are barred again after it, so no later repair inserts or
+# sizes them.
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 report_step $prefix repair_hold
 
 detailed_placement
