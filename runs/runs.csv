@@ -50,3 +50,5 @@ rtm_top_grt_3,rtm_top,grt,-576.8,-659626.3,-213.2,6319,,,217a310,global route of
 rtm_top_signoff_cts_4,rtm_top,signoff,,,,,,,341d5ae,checks without routing on clock tree 4: placement structure equiv grid macros gatesim pass; crossings fails on a scan chain through a synchroniser first stage; size open
 rtm_top_grt_4,rtm_top,grt,-576.8,-659626.3,-213.2,6319,,,3b475b3,no repair on global-route parasitics; skew 396 ps at SS on its parasitics; 1437 slew and capacitance lines; detailed route follows
 rtm_top_route_1,rtm_top,route,,,,,150606,,3b475b3,first detailed route iteration of global route 4 in 80.5 min on 8 threads; stopped with the session
+rtm_top_place_14,rtm_top,place,-37.8,-3739.9,-14.3,,,180378.7,10b5442,scan stitching with the synchroniser stage moved to the chain start; otherwise placement 13
+rtm_top_cts_5,rtm_top,cts,-145.1,-89330.2,-109.5,,,181516.2,a7f3c59,HB delay cells for hold: 9671 hold buffers from 23886; tiles within 23 ps at FF; worst setup inputs into clock-gate enables
