@@ -12,7 +12,7 @@ set stage_start [clock seconds]
 set prefix $report_dir/6_final
 file delete ${prefix}_steps.txt
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 global_connect
 
 # ------------------------------------------------------------------

@@ -57,26 +57,27 @@ report_step $prefix global_route
 # Repair
 # ------------------------------------------------------------------
 
-# Repair on global-route parasitics is not run for now. On the
-# database of clock tree probe 1, in a copy of the flow, repair_design
-# took 57 minutes for 633 buffers, and the first setup round then took
-# setup from -565.9 to -408.6 ps in 12 minutes. Two rounds with their
-# incremental routes would take this stage past two hours, so the route
-# goes to detailed routing as it stands and its timing misses are left
-# to the sign-off's report.
-set repair_on_global_route 0
-
-# Hold is repaired to 10 ps here, as in the tile, whose hold at FF read
-# 3.5 ps lower once extracted. Legalising the first round's hold
-# buffers moves their neighbours, so a second round repairs what it
-# moved. Setup repair stays on the worst endpoints and is bounded.
+# Only repair_design runs on global-route parasitics. On global route
+# 5, where the stage did not repair, 903 pins broke a slew or
+# capacitance limit, most of them SRAM read data into the role links,
+# whose wires the route lengthened. On clock tree probe 1's database,
+# in a copy of the flow, repair_design took 57 minutes; the first hold
+# round after it printed nothing for 142 minutes and was stopped. Hold
+# is therefore repaired on the routed wires (flow/top/eco.tcl), and
+# setup is left to the rounds below, which stay off.
 set hold_margin 10
 set repair_rounds {}
-if {$repair_on_global_route} {
-  repair_design
-  report_step $prefix repair_design
-  set repair_rounds {1 2}
-}
+repair_design
+report_step $prefix repair_design
+global_route -start_incremental
+detailed_placement
+utl::teeFileBegin ${prefix}_congestion_repair_design.txt
+global_route -end_incremental -verbose \
+  -congestion_report_file ${prefix}_congestion_repair_design.rpt
+utl::teeFileEnd
+estimate_parasitics -global_routing
+read_top_constraints
+report_step $prefix legalised_design
 
 foreach round $repair_rounds {
   repair_timing -setup -repair_tns 0 -max_iterations 300
@@ -97,9 +98,7 @@ foreach round $repair_rounds {
 
 check_placement -verbose
 global_connect
-if {[llength $repair_rounds]} {
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 
 write_db $build_dir/5_1_grt.odb
 
@@ -112,7 +111,7 @@ write_clock_reports $prefix
 
 # Total overflow of the first route and of each repair round.
 set summary [open ${prefix}_summary.txt a]
-set labels {route ""}
+set labels {route "" repair_design _repair_design}
 foreach round $repair_rounds {
   lappend labels repair_$round _repair_$round
 }
@@ -121,7 +120,12 @@ foreach {label suffix} $labels {
   set text [read $stream]
   close $stream
   if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
-    error "no congestion total in ${prefix}_congestion$suffix.txt"
+    # The first route always prints its total; an incremental route
+    # may not, and its line then says so rather than give a number.
+    if {$label eq "route"} {
+      error "no congestion total in ${prefix}_congestion$suffix.txt"
+    }
+    set overflow "not reported"
   }
   puts $summary [format "overflow_%-8s %s" $label $overflow]
 }

@@ -21,6 +21,14 @@ unset_case_analysis [get_ports $scan_enable]
 # ------------------------------------------------------------------
 
 buffer_ports
+
+# Synthesis left one TIEHI driving 40 pins of the eight input
+# converters, 165 x 315 um apart, and one driving 8 in the output
+# stage. On global route 5's parasitics that net's pins read up to
+# 1,712 ps of slew. Each pin gets its own tie cell beside it.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 2 $port
+}
 estimate_parasitics -placement
 
 # SRAM read data and the tile resets cross hundreds of microns. With

@@ -5,6 +5,7 @@
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/clock_report.tcl
+source flow/top/fill.tcl
 
 read_db $build_dir/5_1_grt.odb
 
@@ -16,17 +17,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Fill
 # ------------------------------------------------------------------
 
-# Decap cells carry M1 shapes beside their rails. Placed before the
-# router, they are routed around rather than broken against.
-# The placer fills each gap with the Vt of the cells beside it.
-set fillers {}
-foreach tag $vt_tags {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fillers
-check_placement
+place_fill
 
 # A database from an earlier clock tree stage may still hold dont_touch
 # cells, whose supply pins global_connect passes over.
@@ -43,9 +34,12 @@ global_connect
 
 # The router stops after 20 iterations, so that a route which does not
 # converge still leaves a database, whose violations the sign-off then
-# reports. The tile converged in 7.
+# reports. The tile converged in 7. A probe run outside make may stop
+# it sooner with DROUTE_END_ITER, for a first database to sign off;
+# the stage's stamp does not see that setting.
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 20}]
 detailed_route \
-  -droute_end_iter 20 \
+  -droute_end_iter $end_iter \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -175,11 +175,12 @@ TILE_GDS      ?= build/rtm_tile/6_final.gds
 # router's result depends on it.
 TOP_ROUTE_CORES ?= 8
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 
 top-cts:   $(TOP_BUILD)/4_cts.odb
 top-grt:   $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco:   $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 # clock tree, tile and SRAM arrivals, repair
@@ -200,14 +201,22 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha1
 
 # fill and detailed route
 $(TOP_STAMPS)/route.sha1: $(TOP_BUILD)/5_1_grt.odb FORCE
-	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/route.tcl flow/top/clock_report.tcl,$(TOP_ROUTE_CORES))
+	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/route.tcl flow/top/fill.tcl flow/top/clock_report.tcl,$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/route.sha1
 	$(TOP_STAGE_RUN) -threads $(TOP_ROUTE_CORES) flow/top/route.tcl > $(TOP_LOG)/5_2_route.log 2>&1 || \
 		{ tail -30 $(TOP_LOG)/5_2_route.log; exit 1; }
 
+# hold repair on the routed wires' parasitics, and their route again
+$(TOP_STAMPS)/eco.sha1: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/eco.tcl flow/top/fill.tcl $(TOP_TREE_TCL) $(TOP_SDC) $(TILE_VIEWS),$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_STAMPS)/eco.sha1
+	$(TOP_STAGE_RUN) -threads $(TOP_ROUTE_CORES) flow/top/eco.tcl > $(TOP_LOG)/5_3_eco.log 2>&1 || \
+		{ tail -30 $(TOP_LOG)/5_3_eco.log; exit 1; }
+
 # final database, DEF, GDS and extracted timing
-$(TOP_STAMPS)/final.sha1: $(TOP_BUILD)/5_2_route.odb FORCE
+$(TOP_STAMPS)/final.sha1: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/finish.tcl $(TOP_TREE_TCL) $(TOP_SDC) $(TILE_VIEWS) $(TILE_GDS),)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef &: $(TOP_STAMPS)/final.sha1

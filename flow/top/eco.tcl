@@ -1,0 +1,140 @@
+# ------------------------------------------------------------------
+# eco.tcl    Top slew and hold ECO on the routed database
+# ------------------------------------------------------------------
+#
+# The global route stage repairs neither hold nor setup
+# (flow/top/grt.tcl), so slew and hold are repaired here, on the routed wires' own parasitics. New and
+# resized cells are legalised around the locked rest, the nets whose
+# pins changed lose their wires, and the router routes them again.
+
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+source flow/top/settings.tcl
+source flow/top/clock_report.tcl
+source flow/top/fill.tcl
+read_top_timing
+
+set stage_start [clock seconds]
+set prefix $report_dir/5_3_eco
+file delete ${prefix}_steps.txt
+
+read_db $build_dir/5_2_route.odb
+set_platform_dont_use
+read_sdc $flow_sdc
+set_top_rc
+
+set min_routing_layer M2
+set max_routing_layer M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------
+
+# One rule set serves both corners, each read into its own corner, as
+# in the final stage.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_routed.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_3_eco_routed.spef
+}
+read_top_constraints
+report_step $prefix routed
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Each cell's master and place before the repair, to find what it
+# added, resized or moved.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+
+# Slew and capacitance first, on the routed wires.
+repair_design
+report_step $prefix repair_design
+
+# The kit's delay cells serve this repair alone, as in the clock tree
+# stage. The margin is that of the tile's route, whose hold at FF read
+# a few ps lower once extracted again.
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
+report_step $prefix repair_hold
+
+# Only new and resized cells move: the rest are locked while the
+# placer legalises them, and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every signal net on a cell that is new, resized or moved loses its
+# wires, since its pins are no longer where the route left them.
+set changed 0
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set dirty [$net getName] $net
+  }
+}
+set rerouted 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $dirty] nets touched, $rerouted of them lose their wires"
+
+global_route -end_incremental -verbose
+
+# ------------------------------------------------------------------
+# Route, fill
+# ------------------------------------------------------------------
+
+detailed_route \
+  -droute_end_iter 20 \
+  -output_drc $report_dir/5_3_eco_drc.rpt \
+  -verbose 1
+
+place_fill
+global_connect
+
+write_db $build_dir/5_3_eco.odb
+
+set summary [open ${prefix}_summary.txt w]
+puts $summary [format "changed_cells    %d" $changed]
+puts $summary [format "touched_nets     %d" [dict size $dirty]]
+puts $summary [format "rerouted_nets    %d" $rerouted]
+close $summary
