@@ -24,11 +24,13 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 The figures below come from the runs named in each row, on the commits
 named there; the run records in [runs/](runs/) give the diagnosis of each.
 The tile's build is that of commit 69eba5e (rebuilt from an empty
-`build/`); the top's build runs from the netlist of 7d05f85 through
-placement 13 (341d5ae), clock tree 4 (341d5ae) and global route 4
-(3b475b3). A CI dry run (`.ci/run` on a clean clone with an empty HOME)
-passed on 10b5442 (7 passed, 0 failed); the commits after it change
-records and documents only.
+`build/`). The top's latest complete chain is placement 14 (10b5442),
+clock tree 5 (a7f3c59) and global route 5 (a7f3c59); a rebuild from
+placement with the flow of 831be9f (tie cells split, repair_design on
+global-route parasitics) was in its global route stage when this README
+was written. A CI dry run (`.ci/run` on a clean clone with an empty
+HOME) passed on 831be9f (7 passed, 0 failed), the last commit that
+changes code.
 
 Closed:
 
@@ -51,22 +53,26 @@ Closed:
 
 Open, in order:
 
-* Top route. Global route 4 (the stage without repair, on clock tree 4)
-  ended at an overflow of 6,319 after ten iterations (`rtm_top_grt_4`),
-  most of it at the west edge, where the hold buffers ahead of the input
-  skid registers crowd the stream input pins. Its detailed routing took
-  80.5 minutes for the first iteration on 8 threads and ended it at
-  150,606 violations, most on M2 (`rtm_top_route_1`); the route was
-  still running when this README was written, and does not finish in
-  this build. On
-  global-route parasitics the clock skew grows to 396 ps at SS and 1,437
-  lines of slew and capacitance misses stand, such as a 935 ps SRAM read
-  net, which repair on those parasitics would buffer.
+* Top route. Clock tree 5 repairs hold with the kit's delay cells
+  (HB4xp67), which cut the hold buffers from 23,886 to 9,671
+  (`rtm_top_cts_5`), and its global route ended at an overflow of 463
+  (`rtm_top_grt_5`, from 6,319 in `rtm_top_grt_4`), none of it at the
+  west edge. A detailed route of that database in a copy of the flow,
+  stopped after four iterations for a first database to sign off
+  (`DROUTE_END_ITER=3`), went from 90,443 violations to 21,214 and
+  17,379 in its first three (43, 46 and 20 minutes on 12 threads;
+  `rtm_top_route_3`, still running when this README was written). The
+  route of global route 4 had stalled at 88,312 (`rtm_top_route_2`).
+  On global-route parasitics 903 pins broke a slew or capacitance
+  limit, most of them SRAM read data, and one TIEHI net read 1,712 ps;
+  831be9f splits the tie nets at placement, runs repair_design on
+  global-route parasitics, and adds a slew and hold ECO stage on the
+  routed database (`make top-eco`, not yet run).
 * Top scan. The sign-off's crossings check failed on clock tree 4: lane
   6's chain ended on the first stage of a synchroniser, which then fed
   tile 6's scan input (`rtm_top_signoff_cts_4`). The stitching is fixed
-  in 10b5442, from global placement on, so the current top build still
-  has the fault; `rtm_top:crossings` is in `signoff/pending`.
+  in 10b5442; placement 14 shows the move in its log, but crossings has
+  not run again, so `rtm_top:crossings` stays in `signoff/pending`.
 * Top congestion. One link per buffer pair took the global overflow of the
   placed top from 179,802 (central select, `rtm_top_grt_probe_1`) to 10,776
   (`rtm_top_grt_probe_2`), and the stage's own route of the tree database
@@ -78,23 +84,24 @@ Open, in order:
   setup to -31.8 ps (`rtm_top_place_12`, in a copy of the flow with the
   placed tile's views). Ten congestion iterations then cleared the bars
   over the tiles that the five-iteration probe had shown (`rtm_top_grt_3`).
-  What is left: the west edge and the pin edges of pairs 1 to 3.
-* Top timing. Placed with ideal clocks on the wide floorplan in the main
-  build, the top misses setup by 37.8 ps, on the role registers
-  (`rtm_top_place_13`). Clock tree 4, built with level balancing, misses
-  setup by 165.7 ps and hold by 117.2 ps at FF with 23,886 hold buffers
-  (`rtm_top_cts_4`; clock tree 3 without it: -207.4 and -150.7 ps). Its
-  mean latency is 726 ps at SS with 221 ps of skew. The worst setup paths
-  are now the stream inputs: the input skid registers clock later than
-  the register that the port budgets are taken at, so at FF the minimum
-  input delay of 0 fails hold there, and up to nine hold buffers ahead of
-  each register then fail setup. On global-route parasitics the database
-  reads -576.8 ps setup and -213.2 ps hold (`rtm_top_grt_3`). Repair on
-  those parasitics took 57 minutes for its first pass in a copy of the
-  flow, so the global route stage does not repair for now. Still needed:
-  the port registers' clocks near the mean at both corners, a copy of the
-  image scale register beside the input stage, and tiles 2 and 3 fed
-  balanced at FF (they arrive 80 ps early there).
+  With the delay cells for hold the west edge is clear, and global route
+  5's overflow of 463 lies in the SRAM pin channels of the middle band
+  ([doc/images/rtm_top_congestion_grt_5.png](doc/images/rtm_top_congestion_grt_5.png)).
+* Top timing. Placed with ideal clocks, the top misses setup by 37.8 ps
+  on the role registers (`rtm_top_place_13`, `rtm_top_place_14`). Clock
+  tree 5 misses setup by 145.1 ps at SS and hold by 109.5 ps at FF
+  (`rtm_top_cts_5`; clock tree 4: -165.7 and -117.2 ps); the tiles now
+  arrive within 23 ps of their targets at FF (tiles 2 and 3 were 80 ps
+  early). Its mean latency is 719 ps at SS with 222 ps of skew, and the
+  5% derates on that latency cost every port path about 70 ps at SS and
+  50 ps at FF, since the reference register of the port budgets shares
+  no pessimism removal with the capturing one. The worst setup paths
+  are now inputs into clock-gate enables (save_out_ready, -145.1 ps) and
+  the sequencer's pass slot into the south feeder (-143.6 ps). On
+  global-route parasitics global route 5 reads -479.2 ps setup and
+  -194.3 ps hold. Still needed: a shorter tree, gate enables that do not
+  hang on an input port in the same cycle, and a copy of the image
+  scale register beside the input stage.
 * Top back end. Detailed route, GDS, the top's full sign-off, flat
   timing across the hierarchy, static IR drop with the bump model (R8),
   power on the workload (M7) and the SRAM read path's routed slack (M6)
