@@ -54,3 +54,4 @@ rtm_top_place_14,rtm_top,place,-37.8,-3739.9,-14.3,,,180378.7,10b5442,scan stitc
 rtm_top_cts_5,rtm_top,cts,-145.1,-89330.2,-109.5,,,181516.2,a7f3c59,HB delay cells for hold: 9671 hold buffers from 23886; tiles within 23 ps at FF; worst setup inputs into clock-gate enables
 rtm_top_grt_5,rtm_top,grt,-479.2,-207338.5,-194.3,463,,,a7f3c59,no repair on global-route parasitics; overflow 463 from 6319 with the delay cells for hold; 903 slew and capacitance pins; one TIEHI net at 1712 ps slew
 rtm_top_route_2,rtm_top,route,,,,,88312,,3b475b3,three iterations on global route 4 in a copy of the flow: 150606 86279 88312; stopped, no database
+rtm_top_route_3,rtm_top,route,,,,,1713,,831be9f,global route 5 stopped after four iterations in a copy of the flow on 12 threads: 90443 21214 17379 1713; 123.5 min
