@@ -140,8 +140,29 @@ proc flop_driving {net} {
   return ""
 }
 
+# The port that drives a net through buffers and inverters, or "".
+proc port_driving {net} {
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# A first stage takes its data from a flop of another clock, or from
+# an asynchronous input: placement 14 moved the done_off stage, and the
+# chain then ended on the core reset synchroniser's first stage, whose
+# data is rst_n (rtm_top_signoff_route_3).
 proc is_first_stage {flop} {
-  set source [flop_driving [[$flop findITerm D] getNet]]
+  set d_net [[$flop findITerm D] getNet]
+  if {[port_driving $d_net] in $::scan_async_inputs} { return 1 }
+  set source [flop_driving $d_net]
   if {$source eq ""} { return 0 }
   set own   [scan_source_port [[$flop findITerm CLK] getNet]]
   set other [scan_source_port [[$source findITerm CLK] getNet]]
