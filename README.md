@@ -12,7 +12,11 @@ boundary save and restore on four 256x128 SRAMs, and the configuration ring.
 
 ![rtm_top after placement: tiles north and south, plane SRAMs in the middle, strip SRAMs east](doc/images/rtm_top_placed.png)
 
-The picture is the legally placed top of run `rtm_top_place_13`. The routed
+The picture is the legally placed top of run `rtm_top_place_13`. A first
+routed top, with 1,713 routing violations left, is in
+[doc/images/rtm_top_routed.png](doc/images/rtm_top_routed.png)
+(`rtm_top_signoff_route_3`; one level of hierarchy, so the tiles show as
+outlines). The routed
 tile is in [doc/images/rtm_tile_routed.png](doc/images/rtm_tile_routed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -29,8 +33,9 @@ clock tree 5 (a7f3c59) and global route 5 (a7f3c59); a rebuild from
 placement with the flow of 831be9f (tie cells split, repair_design on
 global-route parasitics) was in its global route stage when this README
 was written. A CI dry run (`.ci/run` on a clean clone with an empty
-HOME) passed on 831be9f (7 passed, 0 failed), the last commit that
-changes code.
+HOME) passed on 831be9f (7 passed, 0 failed). ba7c70e changes only the
+top's global placement stage, which CI does not run; a CI dry run of it
+was under way when this README was written.
 
 Closed:
 
@@ -61,18 +66,31 @@ Open, in order:
   stopped after four iterations for a first database to sign off
   (`DROUTE_END_ITER=3`), went from 90,443 violations to 21,214 and
   17,379 in its first three (43, 46 and 20 minutes on 12 threads;
-  `rtm_top_route_3`, still running when this README was written). The
-  route of global route 4 had stalled at 88,312 (`rtm_top_route_2`).
+  `rtm_top_route_3`) and ended the fourth at 1,713. The route of global
+  route 4 had stalled at 88,312 (`rtm_top_route_2`). That database went
+  to GDS without the ECO stage; on its extracted parasitics setup is
+  -703.6 ps at SS and hold -202.1 ps at FF. The sign-off command passed
+  structure on it, failed routing with 310 shorts, and found lane 6's
+  chain ending on the core reset synchroniser's first stage
+  (crossings); lvs, drc and the timing checks did not finish in the
+  session (`rtm_top_signoff_route_3`). Hold repair on its routed wires,
+  in a copy of the flow, took hold from -202.1 to -51.3 ps in 42 minutes
+  (`rtm_top_eco_probe_1`).
   On global-route parasitics 903 pins broke a slew or capacitance
   limit, most of them SRAM read data, and one TIEHI net read 1,712 ps;
   831be9f splits the tie nets at placement, runs repair_design on
   global-route parasitics, and adds a slew and hold ECO stage on the
-  routed database (`make top-eco`, not yet run).
+  routed database (`make top-eco`), which has not run through.
 * Top scan. The sign-off's crossings check failed on clock tree 4: lane
   6's chain ended on the first stage of a synchroniser, which then fed
-  tile 6's scan input (`rtm_top_signoff_cts_4`). The stitching is fixed
-  in 10b5442; placement 14 shows the move in its log, but crossings has
-  not run again, so `rtm_top:crossings` stays in `signoff/pending`.
+  tile 6's scan input (`rtm_top_signoff_cts_4`). 10b5442 moved that
+  stage to the chain's start, and the chain then ended on the core
+  reset synchroniser's first stage, whose data is rst_n
+  (`rtm_top_signoff_route_3`). ba7c70e also counts a flop fed by an
+  asynchronous input as a first stage; a global placement with it, in a
+  copy of the flow, moved that stage too. It acts from global placement
+  on, so the main build (global route 6 of 831be9f) still has the fault,
+  and `rtm_top:crossings` stays in `signoff/pending`.
 * Top congestion. One link per buffer pair took the global overflow of the
   placed top from 179,802 (central select, `rtm_top_grt_probe_1`) to 10,776
   (`rtm_top_grt_probe_2`), and the stage's own route of the tree database
