@@ -64,3 +64,4 @@ rtm_top_grt_7,rtm_top,grt,-475.0,-540913.9,-317.7,5969,,,1285a65,stopped after t
 rtm_top_place_16,rtm_top,place,-70.1,-5333.8,-14.1,,,,8b64915,RTL of f96c04c and tile halo 0.5 um; 143839 cells; worst paths SRAM read data into the north role registers from the west end of the link chain
 rtm_top_cts_7,rtm_top,cts,-99.2,-86857.3,-77.4,,,181858.8,8b64915,RTL of f96c04c: worst paths now img_out_ready into the image queue head (14 levels) and the image scale into the input converters (18 levels); 10577 hold buffers
 rtm_top_grt_8,rtm_top,grt,-477.5,-204917.6,-129.5,361,,,550e38a,first route only (repair_design still running): critical nets 10% on the RTL of f96c04c; overflow 361 from 454
+rtm_tile_signoff_5,rtm_tile,signoff,24.6,0.0,6.2,0,0,4895,8463fc8,rebuild on a third new machine; SIGNOFF PASS with 28 checks; every figure equal to sign-off 4

@@ -59,51 +59,19 @@ read_top_constraints
 report_step $prefix global_route
 
 # ------------------------------------------------------------------
-# Repair
+# No repair here
 # ------------------------------------------------------------------
 
-# Only repair_design runs on global-route parasitics. On global route
-# 5, where the stage did not repair, 903 pins broke a slew or
-# capacitance limit, most of them SRAM read data into the role links,
-# whose wires the route lengthened. On clock tree probe 1's database,
-# in a copy of the flow, repair_design took 57 minutes; the first hold
-# round after it printed nothing for 142 minutes and was stopped. Hold
-# is therefore repaired on the routed wires (flow/top/eco.tcl), and
-# setup is left to the rounds below, which stay off.
-set hold_margin 10
-set repair_rounds {}
-repair_design
-report_step $prefix repair_design
-global_route -start_incremental
-detailed_placement
-utl::teeFileBegin ${prefix}_congestion_repair_design.txt
-global_route -end_incremental -verbose \
-  -congestion_report_file ${prefix}_congestion_repair_design.rpt
-utl::teeFileEnd
-estimate_parasitics -global_routing
-read_top_constraints
-report_step $prefix legalised_design
-
-foreach round $repair_rounds {
-  repair_timing -setup -repair_tns 0 -max_iterations 300
-  report_step $prefix repair_setup_$round
-  repair_timing -hold -hold_margin $hold_margin
-  report_step $prefix repair_hold_$round
-
-  global_route -start_incremental
-  detailed_placement
-  utl::teeFileBegin ${prefix}_congestion_repair_$round.txt
-  global_route -end_incremental -verbose \
-    -congestion_report_file ${prefix}_congestion_repair_$round.rpt
-  utl::teeFileEnd
-  estimate_parasitics -global_routing
-  read_top_constraints
-  report_step $prefix legalised_$round
-}
+# The stage routes and reports only. On global route 8 repair_design
+# on these parasitics took 104 minutes and the incremental route after
+# it over an hour, for setup from -477.5 to -470.1 ps, while the ECO
+# stage (flow/top/eco.tcl) runs repair_design again on the routed
+# wires' own parasitics. Hold is repaired there too: on clock tree
+# probe 1's database the first hold round on these parasitics printed
+# nothing for 142 minutes and was stopped.
 
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
 
 write_db $build_dir/5_1_grt.odb
 
@@ -114,24 +82,13 @@ write_db $build_dir/5_1_grt.odb
 write_stage_reports $prefix
 write_clock_reports $prefix
 
-# Total overflow of the first route and of each repair round.
+# Total overflow of the route.
+set stream [open ${prefix}_congestion.txt]
+set text [read $stream]
+close $stream
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
+  error "no congestion total in ${prefix}_congestion.txt"
+}
 set summary [open ${prefix}_summary.txt a]
-set labels {route "" repair_design _repair_design}
-foreach round $repair_rounds {
-  lappend labels repair_$round _repair_$round
-}
-foreach {label suffix} $labels {
-  set stream [open ${prefix}_congestion$suffix.txt]
-  set text [read $stream]
-  close $stream
-  if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
-    # The first route always prints its total; an incremental route
-    # may not, and its line then says so rather than give a number.
-    if {$label eq "route"} {
-      error "no congestion total in ${prefix}_congestion$suffix.txt"
-    }
-    set overflow "not reported"
-  }
-  puts $summary [format "overflow_%-8s %s" $label $overflow]
-}
+puts $summary [format "overflow_%-8s %s" route $overflow]
 close $summary
