@@ -699,9 +699,14 @@ rtm_top, own logic                     40,000    108,717       19,044
 At the top the skids, queues and converters (about 42,000 cells before
 their storage was clock-gated) and the role selects (about 40,000) are
 the largest units. The tile core is 124.9 × 62.9 um for 62% final
-utilization, so the top's die is 604.80 × 534.60 um rather than
+utilization, so the top's die was 604.80 × 534.60 um rather than
 480 × 510 um, with 24 um pin channels between the SRAM pairs and 48 um
-for the middle pair, whose channel also ends both role chains.
+for the middle pair, whose channel also ends both role chains. Global
+route overflowed on M6 in those channels, where the words that cross
+the band meet the SRAM pins, so the channels are now 32 um (56 um for
+the middle pair) and the gaps between SRAM rows 12 um rather than 8 um.
+The die is 652.32 × 550.80 um; on the same netlist the overflow fell
+from 296 to 118 (run ``rtm_top_grt_probe_4``).
 
 The ring of ten buffers follows from the window: the compute of plane y
 reads planes y − 4 to y + 4 (nine buffers), and the tenth takes the write

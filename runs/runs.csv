@@ -65,3 +65,4 @@ rtm_top_place_16,rtm_top,place,-70.1,-5333.8,-14.1,,,,8b64915,RTL of f96c04c and
 rtm_top_cts_7,rtm_top,cts,-99.2,-86857.3,-77.4,,,181858.8,8b64915,RTL of f96c04c: worst paths now img_out_ready into the image queue head (14 levels) and the image scale into the input converters (18 levels); 10577 hold buffers
 rtm_top_grt_8,rtm_top,grt,-477.5,-204917.6,-129.5,361,,,550e38a,first route only (repair_design still running): critical nets 10% on the RTL of f96c04c; overflow 361 from 454
 rtm_tile_signoff_5,rtm_tile,signoff,24.6,0.0,6.2,0,0,4895,8463fc8,rebuild on a third new machine; SIGNOFF PASS with 28 checks; every figure equal to sign-off 4
+rtm_top_grt_probe_4,rtm_top,grt,,,,118,,,192dd23,global route alone on placements with placed-tile views; pin channels 32 um and row gaps 12 um against 24 and 8: overflow 118 against 296

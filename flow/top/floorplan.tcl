@@ -31,11 +31,16 @@ set edge_band    20.0
 set feeder_band  40.0
 set tile_gap     8.0
 set pair_gap     2.0
-set row_gap      8.0
+set row_gap      12.0
 set input_band   40.0
 set strip_gap    12.0
 set east_margin  8.0
 set core_margin  1.08
+
+# The gaps between SRAM rows add M2, M4 and M6 tracks for the words that
+# cross the band east and west, where the SRAMs leave only M6. They and
+# the pin channels (settings.tcl) were widened together, from 8 and
+# 24 um, when global route overflowed on M6 in the channels.
 
 # The middle pair's channel also holds the link that ends both role
 # chains and the role words that leave it north and south, so it is

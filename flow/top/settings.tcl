@@ -55,8 +55,11 @@ proc set_top_rc {} {
 # Floorplan
 # ------------------------------------------------------------------
 
-# Every SRAM pin faces a channel of this width, shared by a pair.
-set pin_channel 24.0
+# Every SRAM pin faces a channel of this width, shared by a pair. With
+# 24 um channels and 8 um row gaps, global route on the same netlist
+# overflowed by 296, 199 of it on M6 in the pair channels; with 32 um
+# and 12 um it overflowed by 118 (rtm_top_grt_probe_4).
+set pin_channel 32.0
 
 # ------------------------------------------------------------------
 # Placement

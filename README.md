@@ -132,14 +132,14 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Top setup and hold, routed | ≥ 0 at every corner | −703.6 ps at SS, −202.1 ps at FF on an unconverged route (estimates) | `rtm_top_signoff_route_3`, 831be9f |
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
 | Hold at FF, top | ≥ 0 | −77.4 ps with the tree, 10,577 hold buffers (estimate) | `rtm_top_cts_7` |
-| Global route overflow, top | 0 | 361 | `rtm_top_grt_8`, 550e38a |
+| Global route overflow, top | 0 | 118 on a placement without a tree (296 with the old floorplan on the same netlist); 361 after the tree on the old floorplan | `rtm_top_grt_probe_4`; `rtm_top_grt_8`, 550e38a |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
 | SLVT share | < 25% at each level | tile 1.5%, top 9.02% routed | `rtm_tile_signoff_3`, `make check-targets LEVEL=top` on `rtm_top_signoff_route_3` |
 | Tile port register skew | ≤ 30 ps at SS | 11.6 ps (sign-off's figure); 16.5 ps by `make check-targets LEVEL=tile` | `rtm_tile_signoff_4`; `rtm_tile_signoff_3` |
 | Tile cells | 27,000 planned (54,000 limit) | 31,349 at synthesis | `rtm_tile_synth`, 17d1040 |
 | Top cells, own logic | 20,000 planned (40,000 limit) | 112,399 at synthesis (77,688 logic, 21,688 flops) | synthesis of f96c04c |
 | Tile outline | 2:1, about 110 × 55 um | 124.9 × 62.9 um core | `rtm_tile_signoff_4` |
-| Top die | about 480 × 510 um | 604.80 × 534.60 um | `rtm_top_place_13` |
+| Top die | about 480 × 510 um | 652.32 × 550.80 um, with 32 um pin channels and 12 um row gaps (604.80 × 534.60 um before) | `rtm_top_grt_probe_4` |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.39% (at its M6 pins); top VDD 1.87%, VSS 3.50% (estimates, before 8b64915) | `rtm_tile_signoff_4`, `rtm_top_signoff_route_3` |
 | Tile power | none | 25.5 mW on the bench workload | `rtm_tile_signoff_4` |
 | Top power | none | 277.9 mW on the bench workload (estimate) | `rtm_top_signoff_route_3` |
