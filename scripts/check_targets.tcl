@@ -8,6 +8,8 @@ set corner       $::env(CHECK_CORNER)
 set results_file $::env(CHECK_RESULTS)
 set srams        {fakeram7_256x256 fakeram_256x128}
 
+source [file join [file dirname [info script]] .. flow common ports.tcl]
+
 file delete $results_file
 
 if {$level ni {tile top}} {
@@ -202,62 +204,22 @@ foreach clock [all_clocks] {
 # Port registers
 # ------------------------------------------------------------------
 
-# A port register takes a port on D or SI, or drives one from QN or Q,
-# through buffers and inverters only. Scan enable and reset reach
-# every register and are not counted. The walk runs on the database,
-# whose names keep their escapes.
+# Port registers as flow/common/ports.tcl finds them.
 set registers {}
 foreach cell [all_registers -cells -edge_triggered] {
   dict set registers [[sta::sta_to_db_inst $cell] getName] $cell
 }
 
-set repeaters {}
-proc is_repeater {master} {
-  global repeaters
-  if {![dict exists $repeaters $master]} {
-    set lib_cell [get_lib_cells -quiet */$master]
-    dict set repeaters $master [expr {[llength $lib_cell] == 1
-      && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
-  }
-  return [dict get $repeaters $master]
-}
-
 set port_registers   {}
 set input_registers  {}
 set output_registers {}
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  if {$port in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
-  set inward [expr {[$bterm getIoType] eq "INPUT"}]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-
-  set queue [list $net]
-  set seen  [list $net]
-  while {[llength $queue]} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[dict exists $registers $name]} {
-        if {[[$iterm getMTerm] getName] in {D SI Q QN}} {
-          dict set port_registers $name 1
-          dict set [expr {$inward ? "input_registers" : "output_registers"}] $name 1
-        }
-        continue
-      }
-      if {![is_repeater [[$inst getMaster] getName]]} continue
-      foreach other [$inst getITerms] {
-        if {$inward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-        set next [$other getNet]
-        if {$next ne "NULL" && $next ni $seen} {
-          lappend queue $next
-          lappend seen $next
-        }
-      }
-    }
+dict for {name directions} [port_registers $registers $clock_ports] {
+  dict set port_registers $name 1
+  if {"in" in $directions} {
+    dict set input_registers $name 1
+  }
+  if {"out" in $directions} {
+    dict set output_registers $name 1
   }
 }
 

@@ -6,6 +6,7 @@ source flow/common/platform.tcl
 source flow/common/reports.tcl
 source flow/top/settings.tcl
 source flow/top/clock_report.tcl
+source flow/common/ports.tcl
 read_top_timing
 
 set stage_start [clock seconds]
@@ -419,6 +420,108 @@ close $stream
 
 read_top_constraints
 report_step $prefix macros
+
+# ------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------
+
+# The port budgets count from registers whose clocks arrive near the
+# mean of the port registers. On a tree of this stage in a copy of the
+# flow, the heads of the output queues came 22 to 28 ps before that
+# mean and the input skids 10 to 14 ps after it (spread 96 ps at SS).
+# Each clock gate, or leaf buffer where no gate is ahead, whose port
+# registers arrive on average more than 15 ps before the port mean
+# gets delay cells at its clock input. A late group is left alone.
+#
+# The port registers are those of flow/common/ports.tcl, and only those
+# of clk count; the ring's few port registers sit together.
+proc port_clock_pins {} {
+  set registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  set pins {}
+  foreach name [dict keys [port_registers $registers {clk ring_clk}]] {
+    set iterm [[dict get $registers $name] findITerm CLK]
+    set clocks [get_property [get_pins [pin_name $iterm]] clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# The clock gate ahead of a register, through the tree's buffers, or
+# else the leaf buffer that drives it: the pin that takes the delay.
+proc clock_anchor {clock_pin} {
+  set driver [driver_of $clock_pin]
+  if {$driver eq ""} {
+    return ""
+  }
+  set leaf $driver
+  while {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver findITerm CLK]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} break
+    set driver [driver_of [$driver findITerm A]]
+  }
+  return [$leaf findITerm A]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set port_pins [port_clock_pins]
+puts "port registers on clk: [llength $port_pins]"
+if {![llength $port_pins]} {
+  error "no register of clk connects to a port"
+}
+set stream [open ${prefix}_ports.txt w]
+for {set round 0} {$round < 3} {incr round} {
+  set groups [dict create]
+  set arrivals {}
+  foreach clock_pin $port_pins {
+    set arrival [dict get [pin_arrival [pin_name $clock_pin]] ss]
+    lappend arrivals $arrival
+    dict lappend groups [clock_anchor $clock_pin] $arrival
+  }
+  set port_mean [mean_of $arrivals]
+  set arrivals [lsort -real $arrivals]
+  puts $stream [format "round %d  port registers %d  mean %.1f  earliest %+.1f  latest %+.1f" \
+    $round [llength $arrivals] $port_mean [expr {[lindex $arrivals 0] - $port_mean}] \
+    [expr {[lindex $arrivals end] - $port_mean}]]
+  set moves {}
+  dict for {anchor values} $groups {
+    if {$anchor eq ""} continue
+    set offset [expr {[mean_of $values] - $port_mean}]
+    puts $stream [format "round %d  %-60s registers %4d  mean %+6.1f" \
+      $round [pin_name $anchor] [llength $values] $offset]
+    if {$offset < -15.0} {
+      lappend moves $anchor [expr {max(1, int(round(-$offset / $delay_step)))}]
+    }
+  }
+  if {![llength $moves]} break
+  foreach {anchor count} $moves {
+    for {set cell 0} {$cell < $count} {incr cell} {
+      lassign [pin_location $anchor] x y
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [pin_name $anchor]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_delay -net_name clock_delay_net
+    }
+  }
+  estimate_parasitics -placement
+  detailed_placement
+  estimate_parasitics -placement
+}
+close $stream
+
+read_top_constraints
+report_step $prefix ports
 write_clock_reports ${prefix}_tree
 
 # ------------------------------------------------------------------

@@ -186,7 +186,7 @@ top-final: $(TOP_BUILD)/6_final.gds
 
 # clock tree, tile and SRAM arrivals, repair
 $(TOP_STAMPS)/cts.sha1: $(TOP_BUILD)/3_place.odb FORCE
-	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/cts.tcl $(TOP_TREE_TCL) $(TOP_SDC) $(TILE_VIEWS),)
+	$(call stamp_recipe,$< $(TOP_COMMON) flow/top/cts.tcl flow/common/ports.tcl $(TOP_TREE_TCL) $(TOP_SDC) $(TILE_VIEWS),)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.sha1
 	$(TOP_STAGE_RUN) -threads $(NUM_CORES) flow/top/cts.tcl > $(TOP_LOG)/4_cts.log 2>&1 || \
