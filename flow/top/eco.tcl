@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------
-# eco.tcl    Top slew and hold ECO on the routed database
+# eco.tcl    Top slew, setup and hold ECO on the routed database
 # ------------------------------------------------------------------
 
-# The global route stage repairs neither hold nor setup, so slew and
-# hold are repaired here on the routed wires' own parasitics. New and
-# resized cells are legalised around the locked rest, the nets whose
-# pins changed lose their wires, and the router routes them again.
+# The global route stage repairs nothing, so slew, setup and hold are
+# repaired here on the routed wires' own parasitics. New and resized
+# cells are legalised around the locked rest, the nets whose pins
+# changed lose their wires, and the router routes them again.
 
 source flow/common/platform.tcl
 source flow/common/reports.tcl
@@ -64,6 +64,15 @@ global_route -start_incremental
 # Slew and capacitance first, on the routed wires.
 repair_design
 report_step $prefix repair_design
+
+# Then setup, on the worst endpoints only and for a bounded number of
+# moves, as in the clock tree stage. On global route 5 the worst paths
+# were SRAM read data that the route stretched to about 450 um (842 ps
+# to the first gate), which repair_design does not see, since the SRAM
+# model's output shows no slew loss. This step has not yet run on a
+# routed database.
+repair_timing -setup -repair_tns 0 -max_iterations 300
+report_step $prefix repair_setup
 
 # The kit's delay cells serve this repair alone, as in the clock tree
 # stage. The margin is that of the tile's route, whose hold at FF read
