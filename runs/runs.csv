@@ -66,3 +66,5 @@ rtm_top_cts_7,rtm_top,cts,-99.2,-86857.3,-77.4,,,181858.8,8b64915,RTL of f96c04c
 rtm_top_grt_8,rtm_top,grt,-477.5,-204917.6,-129.5,361,,,550e38a,first route only (repair_design still running): critical nets 10% on the RTL of f96c04c; overflow 361 from 454
 rtm_tile_signoff_5,rtm_tile,signoff,24.6,0.0,6.2,0,0,4895,8463fc8,rebuild on a third new machine; SIGNOFF PASS with 28 checks; every figure equal to sign-off 4
 rtm_top_grt_probe_4,rtm_top,grt,,,,118,,,192dd23,global route alone on placements with placed-tile views; pin channels 32 um and row gaps 12 um against 24 and 8: overflow 118 against 296
+rtm_top_place_17,rtm_top,place,-56.3,-6164.8,-13.9,,,180774,c3a997b,pin channels 32 um and row gaps 12 um; die 652.32 x 550.80 um; util 50.7%; worst path SRAM read of buffer 0 into the north cross-row registers
+rtm_top_place_probe_1,rtm_top,place,-38.0,-3067.6,-14.4,,,181047,c3a997b,copy of the flow with 16 um row gaps; die 652.32 x 567.00 um; util 49.3%

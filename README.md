@@ -27,26 +27,29 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 The figures below come from the runs named in each row, on the commits
 named there; the run records in [runs/](runs/) give the diagnosis of each.
-The tile's build is that of commit 69eba5e (rebuilt from an empty
-`build/`). The top's latest complete chain is placement 16 and clock
-tree 7, on the RTL of f96c04c and the flow of 8b64915. Its global route
-8 (flow of 550e38a) overflowed by 361 in its first route, with setup at
--477.5 ps and hold at -129.5 ps on its parasitics (`rtm_top_grt_8`), and
-its repair was still running when this README was written. The first
-routed top is detailed route 3 of global route 5 (831be9f, in a copy of
-the flow), on which the whole sign-off has now run. A CI dry run
-(`.ci/run` on a clean clone with an empty HOME) passed on b4ec9f8 (7
-passed, 0 failed), the last commit that changes code; the commits after
-it change records and documents.
+The tile was rebuilt from an empty `build/` on the flow of 8463fc8, and
+its sign-off repeats that of `rtm_tile_signoff_4` in every figure
+(`rtm_tile_signoff_5`). The top's flow changed in this round: pin
+channels of 32 um and row gaps of 12 um (c3a997b, from global route
+probe 4), a global route stage that routes and reports only (192dd23),
+delay cells ahead of early groups of port registers in the tree stage
+(abd5954), and setup repair in the ECO stage (670fc75). On that flow the
+top was rebuilt up to placement (`rtm_top_place_17`); its clock tree
+and global route were running when this README was written. The only
+routed top is still detailed route 3 of global route 5 (831be9f, in a
+copy of the flow), on which the whole sign-off has run. A CI dry run
+(`.ci/run` on a clean clone with an empty HOME) passed on abd5954 (7
+passed, 0 failed); the commits after it change the top's ECO stage,
+which CI does not run, and records and documents.
 
 Closed:
 
 * Tile back end. The tile is routed and signed off: `signoff run
   signoff/rtm_tile.toml` gives SIGNOFF PASS on its GDS (28 checks). The
   latest rebuild from an empty build gave SIGNOFF PASS again at +24.6 ps
-  setup and +6.2 ps hold (`rtm_tile_signoff_4`), though not bit-equal to
-  the rebuild before it (`rtm_tile_signoff_3`, +27.3 and +6.0 ps);
-  `runs/signoff.csv` records the latest figures.
+  setup and +6.2 ps hold, equal in every figure to the rebuild before it
+  (`rtm_tile_signoff_5` and `rtm_tile_signoff_4`; `rtm_tile_signoff_3`
+  read +27.3 and +6.0 ps); `runs/signoff.csv` records the figures.
 * RTL freeze at 39a902a (specification, Section 10.1). Three changes came
   after it, each with its reason in its commit and in the table of that
   section: the role selects as an OR chain (39c00b7), one link per
@@ -79,10 +82,21 @@ Open, in order:
   replay of it on that database, up to its route, took hold at FF from
   -202.1 to -7.6 ps and destroyed the wires of 6,683 of its 14,010
   touched nets, the rest being new (`rtm_top_eco_probe_1`); why the
-  earlier hold-only probe found no wires there is not understood.
+  earlier hold-only probe found no wires there is not understood. The
+  setup repair that 670fc75 adds to the ECO stage has not yet run.
+* Top flow time. Every round so far has started on a new machine with an
+  empty build. On this one the tile took 76 minutes to its GDS and its
+  sign-off 20; the top took 10 minutes to synthesis, 21 to its grid, 56
+  to placement and about 50 to its tree (a probe), and global route
+  alone about 55 minutes plus 15 of pin access. The repair that global
+  route ran before 192dd23 took another three hours, and four iterations
+  of detailed route took two hours on 12 threads. A routed and signed-off
+  top within one session therefore needs the route to converge in a few
+  iterations, which is what the floorplan change is for.
 * Top timing. On the RTL of f96c04c the placed top misses setup by
   70.1 ps with ideal clocks, on SRAM read data into the west end of the
-  north role chain (`rtm_top_place_16`; -37.8 ps before it), and clock
+  north role chain (`rtm_top_place_16`; -37.8 ps before it), and by
+  56.3 ps with the wider floorplan (`rtm_top_place_17`). Clock
   tree 7 misses setup by 99.2 ps at SS and hold by 77.4 ps at FF
   (`rtm_top_cts_7`; clock tree 5 on the old RTL: -145.1 and -109.5 ps).
   The worst paths are now img_out_ready into the image queue's head
@@ -95,15 +109,25 @@ Open, in order:
   `rtm_top_grt_7`) and was reverted; 550e38a instead gives the worst
   tenth of the nets by slack their paths in global route. The tree's
   mean latency is 728 ps at SS with 175 ps of skew (`rtm_top_cts_7`).
+  The sign-off's port register skew was 84.8 ps against 45.45 ps on
+  detailed route 3; abd5954 delays the early groups in the tree stage,
+  which on a probe tree took the spread around the mean from -49.0 /
+  +47.1 to -39.3 / +42.1 ps (estimates), and has not yet been routed.
 * Top power grid. The static VSS drop on detailed route 3 was 3.50%
   against 2.5% (VDD 1.87%), in the 8 um gap between the middle tiles,
   where no VSS M7 strap reached the gap's M6. 8b64915 narrows the tile
   halo to 0.5 um east and west; a grid built with it has the missing
   vias, and the drop has not been run again.
-* Top congestion. Global route 6 (placement with split tie cells)
-  overflowed by 454, all in the SRAM pin channels of the middle band
-  ([doc/images/rtm_top_congestion_grt_5.png](doc/images/rtm_top_congestion_grt_5.png)
-  shows global route 5, overflow 463).
+* Top congestion. Global route on the same netlist, without a tree and
+  with the placed tile's views, overflowed by 296 with the old floorplan
+  and by 118 with 32 um pin channels and 12 um row gaps, two thirds of
+  it on M6 at the channels of the middle pair and of pair 3
+  (`rtm_top_grt_probe_4`,
+  [doc/images/rtm_top_congestion_probe_4.png](doc/images/rtm_top_congestion_probe_4.png)).
+  Global route 8, after the tree on the old floorplan, overflowed by 361
+  (`rtm_top_grt_8`). A placement with 16 um row gaps reads -38.0 ps
+  against -56.3 ps with 12 um (`rtm_top_place_probe_1`); its route was
+  running when this README was written.
 * Flat timing and targets at the top ran on detailed route 3: flat
   timing gives the sign-off's slack at the top and +24.6 / +6.2 ps
   inside the tiles; `make check-targets LEVEL=top` gives an SLVT share
