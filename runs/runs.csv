@@ -68,3 +68,5 @@ rtm_tile_signoff_5,rtm_tile,signoff,24.6,0.0,6.2,0,0,4895,8463fc8,rebuild on a t
 rtm_top_grt_probe_4,rtm_top,grt,,,,118,,,192dd23,global route alone on placements with placed-tile views; pin channels 32 um and row gaps 12 um against 24 and 8: overflow 118 against 296
 rtm_top_place_17,rtm_top,place,-56.3,-6164.8,-13.9,,,180774,c3a997b,pin channels 32 um and row gaps 12 um; die 652.32 x 550.80 um; util 50.7%; worst path SRAM read of buffer 0 into the north cross-row registers
 rtm_top_place_probe_1,rtm_top,place,-38.0,-3067.6,-14.4,,,181047,c3a997b,copy of the flow with 16 um row gaps; die 652.32 x 567.00 um; util 49.3%
+rtm_top_cts_8,rtm_top,cts,-154.3,-130610.4,-128.1,,,183106,abd5954,placement 17 (wider floorplan); skew 263.9 ps at SS; worst path tile 4 image results into the east exit converters; port step moved one group only
+rtm_top_scan_shift_1,rtm_top,scan,,,,,,,abd5954,scan shift simulation on placement 17: 9 of 9 chains pass, 50992 scan flops; the routed tile's 4 chains pass

@@ -34,8 +34,10 @@ channels of 32 um and row gaps of 12 um (c3a997b, from global route
 probe 4), a global route stage that routes and reports only (192dd23),
 delay cells ahead of early groups of port registers in the tree stage
 (abd5954), and setup repair in the ECO stage (670fc75). On that flow the
-top was rebuilt up to placement (`rtm_top_place_17`); its clock tree
-and global route were running when this README was written. The only
+top was rebuilt through its clock tree (`rtm_top_place_17`,
+`rtm_top_cts_8`); its global route was running when this README was
+written. The scan shift simulation passes through all nine chains of
+the placed top, the first time at that level (`rtm_top_scan_shift_1`). The only
 routed top is still detailed route 3 of global route 5 (831be9f, in a
 copy of the flow), on which the whole sign-off has run. A CI dry run
 (`.ci/run` on a clean clone with an empty HOME) passed on abd5954 (7
@@ -96,7 +98,11 @@ Open, in order:
 * Top timing. On the RTL of f96c04c the placed top misses setup by
   70.1 ps with ideal clocks, on SRAM read data into the west end of the
   north role chain (`rtm_top_place_16`; -37.8 ps before it), and by
-  56.3 ps with the wider floorplan (`rtm_top_place_17`). Clock
+  56.3 ps with the wider floorplan (`rtm_top_place_17`). On that
+  floorplan clock tree 8 misses setup by 154.3 ps at SS and hold by
+  128.1 ps at FF, with 264 ps of skew, on tile 4's image results into
+  the exit converters on the east edge, which the wider die lengthens
+  (`rtm_top_cts_8`). Clock
   tree 7 misses setup by 99.2 ps at SS and hold by 77.4 ps at FF
   (`rtm_top_cts_7`; clock tree 5 on the old RTL: -145.1 and -109.5 ps).
   The worst paths are now img_out_ready into the image queue's head
@@ -112,7 +118,9 @@ Open, in order:
   The sign-off's port register skew was 84.8 ps against 45.45 ps on
   detailed route 3; abd5954 delays the early groups in the tree stage,
   which on a probe tree took the spread around the mean from -49.0 /
-  +47.1 to -39.3 / +42.1 ps (estimates), and has not yet been routed.
+  +47.1 to -39.3 / +42.1 ps (estimates), but on clock tree 8 found one
+  early group only and left -55.1 / +52.0 ps: there the spread lies
+  within groups and on late leaves, which need earlier taps.
 * Top power grid. The static VSS drop on detailed route 3 was 3.50%
   against 2.5% (VDD 1.87%), in the 8 um gap between the middle tiles,
   where no VSS M7 strap reached the gap's M6. 8b64915 narrows the tile
@@ -152,10 +160,11 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +24.6 ps at SS, hold +6.2 ps at FF | `rtm_tile_signoff_4`, flow of 69eba5e |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on a rebuild from an empty build | `rtm_tile_signoff_4` |
 | Top setup WNS at SS, placed | ≥ −45 ps | −70.1 ps (estimate; −37.8 ps on the RTL before f96c04c, `rtm_top_place_15`) | `rtm_top_place_16`, 8b64915 |
-| Top setup WNS at SS, clock tree | ≥ 0 | −99.2 ps (estimate) | `rtm_top_cts_7`, 8b64915 |
+| Top setup WNS at SS, clock tree | ≥ 0 | −154.3 ps on the wider floorplan (estimate); −99.2 ps on the old one | `rtm_top_cts_8`, abd5954; `rtm_top_cts_7`, 8b64915 |
 | Top setup and hold, routed | ≥ 0 at every corner | −703.6 ps at SS, −202.1 ps at FF on an unconverged route (estimates) | `rtm_top_signoff_route_3`, 831be9f |
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
-| Hold at FF, top | ≥ 0 | −77.4 ps with the tree, 10,577 hold buffers (estimate) | `rtm_top_cts_7` |
+| Hold at FF, top | ≥ 0 | −128.1 ps with the tree, 11,935 hold buffers (estimate); −77.4 ps on the old floorplan | `rtm_top_cts_8`; `rtm_top_cts_7` |
+| Scan shift simulation | every chain shifts | top 9 of 9 chains, 50,992 flops (placed); tile 4 of 4 (routed) | `rtm_top_scan_shift_1`, abd5954 |
 | Global route overflow, top | 0 | 118 on a placement without a tree (296 with the old floorplan on the same netlist); 361 after the tree on the old floorplan | `rtm_top_grt_probe_4`; `rtm_top_grt_8`, 550e38a |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
 | SLVT share | < 25% at each level | tile 1.5%, top 9.02% routed | `rtm_tile_signoff_3`, `make check-targets LEVEL=top` on `rtm_top_signoff_route_3` |
