@@ -133,9 +133,10 @@ Open, in order:
   (`rtm_top_grt_probe_4`,
   [doc/images/rtm_top_congestion_probe_4.png](doc/images/rtm_top_congestion_probe_4.png)).
   Global route 8, after the tree on the old floorplan, overflowed by 361
-  (`rtm_top_grt_8`). A placement with 16 um row gaps reads -38.0 ps
-  against -56.3 ps with 12 um (`rtm_top_place_probe_1`); its route was
-  running when this README was written.
+  (`rtm_top_grt_8`). With the routed tile's views placement 17
+  overflows by 105. A placement with 16 um row gaps reads -38.0 ps
+  against -56.3 ps with 12 um (`rtm_top_place_probe_1`), but its route
+  overflows by 336, so the flow keeps 12 um (`rtm_top_grt_probe_5`).
 * Flat timing and targets at the top ran on detailed route 3: flat
   timing gives the sign-off's slack at the top and +24.6 / +6.2 ps
   inside the tiles; `make check-targets LEVEL=top` gives an SLVT share
@@ -165,7 +166,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
 | Hold at FF, top | ≥ 0 | −128.1 ps with the tree, 11,935 hold buffers (estimate); −77.4 ps on the old floorplan | `rtm_top_cts_8`; `rtm_top_cts_7` |
 | Scan shift simulation | every chain shifts | top 9 of 9 chains, 50,992 flops (placed); tile 4 of 4 (routed) | `rtm_top_scan_shift_1`, abd5954 |
-| Global route overflow, top | 0 | 118 on a placement without a tree (296 with the old floorplan on the same netlist); 361 after the tree on the old floorplan | `rtm_top_grt_probe_4`; `rtm_top_grt_8`, 550e38a |
+| Global route overflow, top | 0 | 105 on placement 17 without a tree (296 with the old floorplan on the same netlist, placed-tile views); 361 after the tree on the old floorplan | `rtm_top_grt_probe_5`, `rtm_top_grt_probe_4`; `rtm_top_grt_8`, 550e38a |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
 | SLVT share | < 25% at each level | tile 1.5%, top 9.02% routed | `rtm_tile_signoff_3`, `make check-targets LEVEL=top` on `rtm_top_signoff_route_3` |
 | Tile port register skew | ≤ 30 ps at SS | 11.6 ps (sign-off's figure); 16.5 ps by `make check-targets LEVEL=tile` | `rtm_tile_signoff_4`; `rtm_tile_signoff_3` |
