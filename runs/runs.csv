@@ -71,3 +71,4 @@ rtm_top_place_probe_1,rtm_top,place,-38.0,-3067.6,-14.4,,,181047,c3a997b,copy of
 rtm_top_cts_8,rtm_top,cts,-154.3,-130610.4,-128.1,,,183106,abd5954,placement 17 (wider floorplan); skew 263.9 ps at SS; worst path tile 4 image results into the east exit converters; port step moved one group only
 rtm_top_scan_shift_1,rtm_top,scan,,,,,,,abd5954,scan shift simulation on placement 17: 9 of 9 chains pass, 50992 scan flops; the routed tile's 4 chains pass
 rtm_top_grt_probe_5,rtm_top,grt,,,,105,,,c3a997b,global route alone on placement 17 (12 um gaps): 105; on 16 um gaps (rtm_top_place_probe_1): 336; the flow keeps 12 um
+rtm_top_grt_9,rtm_top,grt,-497.7,-558063.2,-315.1,229,,183106,192dd23,wider floorplan (c3a997b) and no repair in the stage; 54.5 min; worst paths role selects and feeder words, slew-limited select nets await the ECO stage

@@ -35,8 +35,10 @@ probe 4), a global route stage that routes and reports only (192dd23),
 delay cells ahead of early groups of port registers in the tree stage
 (abd5954), and setup repair in the ECO stage (670fc75). On that flow the
 top was rebuilt through its clock tree (`rtm_top_place_17`,
-`rtm_top_cts_8`); its global route was running when this README was
-written. The scan shift simulation passes through all nine chains of
+`rtm_top_cts_8`) and global route (`rtm_top_grt_9`: overflow 229
+against 361, setup -497.7 ps at SS and hold -315.1 ps at FF on its
+parasitics without any repair, 54.5 minutes). It has not been routed
+in detail. The scan shift simulation passes through all nine chains of
 the placed top, the first time at that level (`rtm_top_scan_shift_1`). The only
 routed top is still detailed route 3 of global route 5 (831be9f, in a
 copy of the flow), on which the whole sign-off has run. A CI dry run
@@ -166,7 +168,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
 | Hold at FF, top | ≥ 0 | −128.1 ps with the tree, 11,935 hold buffers (estimate); −77.4 ps on the old floorplan | `rtm_top_cts_8`; `rtm_top_cts_7` |
 | Scan shift simulation | every chain shifts | top 9 of 9 chains, 50,992 flops (placed); tile 4 of 4 (routed) | `rtm_top_scan_shift_1`, abd5954 |
-| Global route overflow, top | 0 | 105 on placement 17 without a tree (296 with the old floorplan on the same netlist, placed-tile views); 361 after the tree on the old floorplan | `rtm_top_grt_probe_5`, `rtm_top_grt_probe_4`; `rtm_top_grt_8`, 550e38a |
+| Global route overflow, top | 0 | 229 after clock tree 8 (`rtm_top_grt_9`, 192dd23); 105 on placement 17 without a tree (296 with the old floorplan on the same netlist, placed-tile views); 361 after the tree on the old floorplan | `rtm_top_grt_probe_5`, `rtm_top_grt_probe_4`; `rtm_top_grt_8`, 550e38a |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
 | SLVT share | < 25% at each level | tile 1.5%, top 9.02% routed | `rtm_tile_signoff_3`, `make check-targets LEVEL=top` on `rtm_top_signoff_route_3` |
 | Tile port register skew | ≤ 30 ps at SS | 11.6 ps (sign-off's figure); 16.5 ps by `make check-targets LEVEL=tile` | `rtm_tile_signoff_4`; `rtm_tile_signoff_3` |
