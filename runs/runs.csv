@@ -72,3 +72,4 @@ rtm_top_cts_8,rtm_top,cts,-154.3,-130610.4,-128.1,,,183106,abd5954,placement 17 
 rtm_top_scan_shift_1,rtm_top,scan,,,,,,,abd5954,scan shift simulation on placement 17: 9 of 9 chains pass, 50992 scan flops; the routed tile's 4 chains pass
 rtm_top_grt_probe_5,rtm_top,grt,,,,105,,,c3a997b,global route alone on placement 17 (12 um gaps): 105; on 16 um gaps (rtm_top_place_probe_1): 336; the flow keeps 12 um
 rtm_top_grt_9,rtm_top,grt,-497.7,-558063.2,-315.1,229,,183106,192dd23,wider floorplan (c3a997b) and no repair in the stage; 54.5 min; worst paths role selects and feeder words, slew-limited select nets await the ECO stage
+rtm_top_cts_probe_2,rtm_top,cts,-157.7,-144432.1,-127.5,,,,uncommitted,port section on clock tree 8's database: port register spread -55.4/+51.7 to -29.1/+21.9 ps at SS and -40.2/+42.5 to -34.3/+23.6 at FF

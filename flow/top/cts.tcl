@@ -283,11 +283,14 @@ proc make_feed {iterm index} {
   return $feed
 }
 
-# Leaf buffers of clk ahead of the clock gates, each with the clock
-# pins of the registers it drives.
-proc tree_leaves {} {
+# Leaf buffers of clk ahead of the clock gates, or below the net
+# START, each with the clock pins of the registers it drives.
+proc tree_leaves {{start ""}} {
   set leaves {}
-  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  if {$start eq ""} {
+    set start [[[ord::get_db_block] findBTerm clk] getNet]
+  }
+  set nets [list $start]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set registers {}
@@ -426,12 +429,18 @@ report_step $prefix macros
 # ------------------------------------------------------------------
 
 # The port budgets count from registers whose clocks arrive near the
-# mean of the port registers. On a tree of this stage in a copy of the
-# flow, the heads of the output queues came 22 to 28 ps before that
-# mean and the input skids 10 to 14 ps after it (spread 96 ps at SS).
-# Each clock gate, or leaf buffer where no gate is ahead, whose port
-# registers arrive on average more than 15 ps before the port mean
-# gets delay cells at its clock input. A late group is left alone.
+# mean of the port registers. On clock tree 8 they spread from -55 to
+# +52 ps around that mean at SS, against 45 ps allowed. The wave
+# queue's head (256 registers) came 30 ps late behind its clock gate,
+# and single registers on a few leaves up to 52 ps late.
+#
+# A group of registers behind one clock gate, or one leaf buffer where
+# no gate is ahead, that arrives on average more than 15 ps early gets
+# delay cells at its clock input; a late one gets a feed from an
+# earlier tap, as the tiles do. A single register still more than
+# 30 ps off is then moved: an early one gets delay cells at its clock
+# pin, and a late one moves to an earlier leaf net behind the same
+# gate, within 100 um.
 #
 # The port registers are those of flow/common/ports.tcl, and only those
 # of clk count; the ring's few port registers sit together.
@@ -455,6 +464,7 @@ proc port_clock_pins {} {
 
 # The clock gate ahead of a register, through the tree's buffers, or
 # else the leaf buffer that drives it: the pin that takes the delay.
+# Feeds and delay cells of earlier rounds count as tree buffers.
 proc clock_anchor {clock_pin} {
   set driver [driver_of $clock_pin]
   if {$driver eq ""} {
@@ -472,8 +482,35 @@ proc clock_anchor {clock_pin} {
   return [$leaf findITerm A]
 }
 
+# Leaf nets below an anchor, each with its buffer and that buffer's
+# output arrival at SS. Below a gate the walk starts at its output,
+# below a leaf buffer at the net that feeds it.
+proc leaf_nets {anchor} {
+  set inst [$anchor getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set start [[$inst findITerm GCLK] getNet]
+  } else {
+    set start [$anchor getNet]
+  }
+  set leaves {}
+  foreach {driver registers} [tree_leaves $start] {
+    set arrival [dict get [pin_arrival [sta_name $driver]/Y] ss]
+    lappend leaves [list [[$driver findITerm Y] getNet] $driver $arrival [llength $registers]]
+  }
+  return $leaves
+}
+
 proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc insert_delay {iterm count} {
+  for {set cell 0} {$cell < $count} {incr cell} {
+    lassign [pin_location $iterm] x y
+    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [pin_name $iterm]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_delay -net_name clock_delay_net
+  }
 }
 
 set port_pins [port_clock_pins]
@@ -481,43 +518,128 @@ puts "port registers on clk: [llength $port_pins]"
 if {![llength $port_pins]} {
   error "no register of clk connects to a port"
 }
+set port_feeds [dict create]
+set feed_index 0
 set stream [open ${prefix}_ports.txt w]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set groups [dict create]
-  set arrivals {}
+  set arrivals [dict create]
+  set fast {}
   foreach clock_pin $port_pins {
-    set arrival [dict get [pin_arrival [pin_name $clock_pin]] ss]
-    lappend arrivals $arrival
-    dict lappend groups [clock_anchor $clock_pin] $arrival
+    set times [pin_arrival [pin_name $clock_pin]]
+    dict set arrivals $clock_pin [dict get $times ss]
+    lappend fast [dict get $times ff]
+    dict lappend groups [clock_anchor $clock_pin] $clock_pin
   }
-  set port_mean [mean_of $arrivals]
-  set arrivals [lsort -real $arrivals]
-  puts $stream [format "round %d  port registers %d  mean %.1f  earliest %+.1f  latest %+.1f" \
-    $round [llength $arrivals] $port_mean [expr {[lindex $arrivals 0] - $port_mean}] \
-    [expr {[lindex $arrivals end] - $port_mean}]]
-  set moves {}
-  dict for {anchor values} $groups {
+  set port_mean [mean_of [dict values $arrivals]]
+  set sorted [lsort -real [dict values $arrivals]]
+  set fast_mean [mean_of $fast]
+  set fast [lsort -real $fast]
+  puts $stream [format "round %d  port registers %d  SS mean %.1f  earliest %+.1f  latest %+.1f  FF mean %.1f  earliest %+.1f  latest %+.1f" \
+    $round [llength $sorted] $port_mean [expr {[lindex $sorted 0] - $port_mean}] \
+    [expr {[lindex $sorted end] - $port_mean}] $fast_mean \
+    [expr {[lindex $fast 0] - $fast_mean}] [expr {[lindex $fast end] - $fast_mean}]]
+
+  # Single registers count only where their group stays put.
+  set early_groups {}
+  set late_groups {}
+  set early_pins {}
+  set late_pins {}
+  dict for {anchor pins} $groups {
     if {$anchor eq ""} continue
-    set offset [expr {[mean_of $values] - $port_mean}]
+    set offset [expr {[mean_of [lmap pin $pins { dict get $arrivals $pin }]] - $port_mean}]
     puts $stream [format "round %d  %-60s registers %4d  mean %+6.1f" \
-      $round [pin_name $anchor] [llength $values] $offset]
+      $round [pin_name $anchor] [llength $pins] $offset]
     if {$offset < -15.0} {
-      lappend moves $anchor [expr {max(1, int(round(-$offset / $delay_step)))}]
+      lappend early_groups $anchor [expr {max(1, int(round(-$offset / $delay_step)))}]
+    } elseif {$offset > 15.0} {
+      set feed_arrival [dict get [pin_arrival [pin_name $anchor]] ss]
+      lappend late_groups $anchor [expr {$feed_arrival - $offset}]
     }
   }
-  if {![llength $moves]} break
-  foreach {anchor count} $moves {
-    for {set cell 0} {$cell < $count} {incr cell} {
-      lassign [pin_location $anchor] x y
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [pin_name $anchor]] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_delay -net_name clock_delay_net
+  set moved [dict create]
+  foreach {anchor value} [concat $early_groups $late_groups] {
+    dict set moved $anchor 1
+  }
+  dict for {clock_pin arrival} $arrivals {
+    if {[dict exists $moved [clock_anchor $clock_pin]]} continue
+    set offset [expr {$arrival - $port_mean}]
+    if {$offset < -30.0} {
+      lappend early_pins $clock_pin [expr {max(1, int(round((-$offset - 10.0) / $delay_step)))}]
+    } elseif {$offset > 30.0} {
+      lappend late_pins $clock_pin $offset
     }
+  }
+  if {![llength $early_groups] && ![llength $late_groups] && ![llength $early_pins] && ![llength $late_pins]} break
+
+  # A late register's new net: the one whose estimated arrival comes
+  # nearest the mean, among leaf nets under 32 registers. Everything is
+  # read before the first change.
+  set taps [clock_taps]
+  set moves {}
+  foreach {clock_pin offset} $late_pins {
+    lassign [pin_location $clock_pin] x y
+    set best ""
+    foreach leaf [leaf_nets [clock_anchor $clock_pin]] {
+      lassign $leaf net driver arrival registers
+      if {$net eq [$clock_pin getNet] || $registers >= 32} continue
+      lassign [pin_location [$driver findITerm Y]] driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      if {$distance > 100.0} continue
+      set estimate [expr {$arrival + 0.15 * $distance + 1.2e-3 * $distance * $distance}]
+      set error [expr {abs($estimate - $port_mean)}]
+      if {$error < 20.0 && ($best eq "" || $error < [lindex $best 1])} {
+        set best [list $net $error]
+      }
+    }
+    if {$best eq ""} {
+      puts $stream [format "round %d  %-60s %+6.1f  no earlier leaf" $round [pin_name $clock_pin] $offset]
+      continue
+    }
+    puts $stream [format "round %d  %-60s %+6.1f  moved to %s" $round [pin_name $clock_pin] $offset [[lindex $best 0] getName]]
+    lappend moves $clock_pin [lindex $best 0]
+  }
+
+  foreach {anchor count} $early_groups {
+    insert_delay $anchor $count
+  }
+  foreach {clock_pin count} $early_pins {
+    puts $stream [format "round %d  %-60s %+6.1f  delay cells %d" $round [pin_name $clock_pin] \
+      [expr {[dict get $arrivals $clock_pin] - $port_mean}] $count]
+    insert_delay $clock_pin $count
+  }
+  foreach {anchor aim} $late_groups {
+    if {![dict exists $port_feeds $anchor]} {
+      dict set port_feeds $anchor [make_feed $anchor port_$feed_index]
+      incr feed_index
+    }
+    place_feed [dict get $port_feeds $anchor] $anchor $aim $taps
+  }
+  foreach {clock_pin net} $moves {
+    $clock_pin disconnect
+    $clock_pin connect $net
   }
   estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 150
   detailed_placement
   estimate_parasitics -placement
 }
+
+set arrivals {}
+set fast {}
+foreach clock_pin $port_pins {
+  set times [pin_arrival [pin_name $clock_pin]]
+  lappend arrivals [dict get $times ss]
+  lappend fast [dict get $times ff]
+}
+set port_mean [mean_of $arrivals]
+set fast_mean [mean_of $fast]
+set arrivals [lsort -real $arrivals]
+set fast [lsort -real $fast]
+puts $stream [format "final    port registers %d  SS mean %.1f  earliest %+.1f  latest %+.1f  FF mean %.1f  earliest %+.1f  latest %+.1f" \
+  [llength $arrivals] $port_mean [expr {[lindex $arrivals 0] - $port_mean}] \
+  [expr {[lindex $arrivals end] - $port_mean}] $fast_mean \
+  [expr {[lindex $fast 0] - $fast_mean}] [expr {[lindex $fast end] - $fast_mean}]]
 close $stream
 
 read_top_constraints
