@@ -188,6 +188,9 @@ module rtm_output_stage (
   logic         result_last;
   logic [1:0]   result_strip;
   logic [255:0] result_data;
+  logic         image_fixed_valid;
+  logic         image_fixed_slot;
+  logic         image_fixed_last;
   logic         image_valid;
   logic         image_slot;
   logic         image_last;
@@ -198,12 +201,14 @@ module rtm_output_stage (
   always_ff @(posedge back_clk) begin
     if (reset) begin
       result_valid <= 1'b0;
+      image_fixed_valid <= 1'b0;
       image_valid <= 1'b0;
       image_out_valid <= 1'b0;
     end
     else begin
       result_valid <= stage_valid[LAST];
-      image_valid <= stage_valid[LAST] & (stage_pass[LAST] == PASS_RECEIVER);
+      image_fixed_valid <= stage_valid[LAST] & (stage_pass[LAST] == PASS_RECEIVER);
+      image_valid <= image_fixed_valid;
       image_out_valid <= image_valid;
     end
   end
@@ -215,8 +220,10 @@ module rtm_output_stage (
     result_last <= stage_last[LAST];
     result_strip <= result_beats;
     result_data <= result_word;
-    image_slot <= stage_slot[LAST];
-    image_last <= stage_last[LAST];
+    image_fixed_slot <= stage_slot[LAST];
+    image_fixed_last <= stage_last[LAST];
+    image_slot <= image_fixed_slot;
+    image_last <= image_fixed_last;
     image_out_slot <= image_slot;
     image_out_last <= image_last;
   end
@@ -237,15 +244,25 @@ module rtm_output_stage (
   // Exit converters
   // ------------------------------------------------------------------
 
+  logic [255:0] image_fixed;
+  logic [5:0]   image_fixed_scale;
   logic [255:0] image_float;
+
+  // The results of the far tiles cross the die to reach the converters
+  // on the east edge, so they are registered with their scale first and
+  // enter the converters a cycle later.
+  always_ff @(posedge back_clk) begin
+    image_fixed <= res_image;
+    image_fixed_scale <= stage_img_scale[LAST];
+  end
 
   // The converters run on the back-end clock, their enable tied high.
   for (genvar j = 0; j < 8; j++) begin : g_exit
     rtm_fixed_to_f32 u_convert (
       .clk    (back_clk),
       .enable (1'b1),
-      .fixed  (res_image[32*j +: 32]),
-      .scale  (stage_img_scale[LAST]),
+      .fixed  (image_fixed[32*j +: 32]),
+      .scale  (image_fixed_scale),
       .f      (image_float[32*j +: 32])
     );
   end
@@ -333,7 +350,7 @@ module rtm_output_stage (
   assign stage_next = advance ? stage_valid[LAST-1] : stage_valid[LAST];
   assign result_next = advance ? stage_valid[LAST] : result_valid;
   assign result_after = advance_next ? stage_next : result_next;
-  assign image_next = advance ? (stage_valid[LAST] & (stage_pass[LAST] == PASS_RECEIVER)) : image_valid;
+  assign image_next = advance ? image_fixed_valid : image_valid;
   assign image_out_next = advance ? image_valid : image_out_valid;
   assign image_out_after = advance_next ? image_next : image_out_next;
 
@@ -352,6 +369,14 @@ module rtm_output_stage (
       for (int j = 0; j < 8; j++) begin
         assert (res_valid[j] == stage_valid[LAST]);
       end
+    end
+  end
+
+  // no push into a full queue
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(advance & result_valid) || (wf_free != '0));
+      assert (!(advance & image_out_valid) || (img_free != '0));
     end
   end
 

@@ -3,7 +3,8 @@
 // ------------------------------------------------------------------
 
 module rtm_skid #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit PORT_READY = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -24,6 +25,7 @@ module rtm_skid #(
   logic             take;
   logic             give;
   logic             head_free;
+  logic             head_open;
   logic             spare_open;
   logic             spare_load;
   logic             spare_valid_next;
@@ -60,13 +62,26 @@ module rtm_skid #(
   // ahead of the registers behind it. The head therefore loads whenever
   // it is free and the spare whenever it is empty and the head is not.
   // An entry that takes no word loads junk, which no valid flag covers.
-  assign spare_open = ready_q & ~head_free;
+  //
+  // With PORT_READY set, out_ready is the port and in_valid comes from a
+  // register, so out_ready is kept off the enables instead. The head gate
+  // opens for any word that may load, with head_free holding the head in
+  // the data path, and the spare gate opens while the spare is empty and
+  // the head is full.
+  if (PORT_READY) begin : g_ready_port
+    assign head_open = spare_valid | in_valid;
+    assign spare_open = ready_q & head_valid;
+  end
+  else begin : g_valid_port
+    assign head_open = head_free;
+    assign spare_open = ready_q & ~head_free;
+  end
 
   // The gates also open in reset, so both entries load junk there while
   // their valid flags clear.
   rtm_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_free),
+    .enable    (head_open),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
@@ -80,8 +95,17 @@ module rtm_skid #(
     .gated_clk (spare_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : in_data;
+  if (PORT_READY) begin : g_head_hold
+    always_ff @(posedge head_clk) begin
+      if (head_free) begin
+        head_data <= spare_valid ? spare_data : in_data;
+      end
+    end
+  end
+  else begin : g_head_load
+    always_ff @(posedge head_clk) begin
+      head_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   always_ff @(posedge spare_clk) begin

@@ -76,6 +76,9 @@ module rtm_strip_stage (
   logic             save_in_flight;
   logic [1:0]       save_bank_q;
   logic [1:0]       save_free;
+  logic             save_head_valid;
+  logic             save_head_ready;
+  logic [127:0]     save_head_data;
 
   logic             pop_new;
   logic [BANKS-1:0] pop_mask;
@@ -237,7 +240,7 @@ module rtm_strip_stage (
   // ------------------------------------------------------------------
 
   // A read is issued only when the queue has room for it and for the
-  // read already in flight. This keeps save_out_ready off the bank
+  // read already in flight. This keeps the skid's ready off the bank
   // address path.
   assign save_pending = buffer_valid[read_bank] & (buffer_line[read_bank] == read_line);
   assign save_available = ~restore_mode & (staged != 11'd0) & ~save_pending;
@@ -266,6 +269,24 @@ module rtm_strip_stage (
     .in_valid  (save_in_flight),
     .in_data   (bank_rdata[save_bank_q]),
     .free      (save_free),
+    .out_valid (save_head_valid),
+    .out_ready (save_head_ready),
+    .out_data  (save_head_data),
+    .scan_en   (scan_en)
+  );
+
+  // The skid's registered ready stands between save_out_ready and the
+  // queue, so the port reaches only the skid's registers. Beats count
+  // as sent at the port.
+  rtm_skid #(
+    .WIDTH      (128),
+    .PORT_READY (1'b1)
+  ) u_save_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (save_head_valid),
+    .in_ready  (save_head_ready),
+    .in_data   (save_head_data),
     .out_valid (save_out_valid),
     .out_ready (save_out_ready),
     .out_data  (save_out_data),
