@@ -754,4 +754,8 @@ f96c04c     no input port reaches a clock-gate       rtm_top_cts_5, setup
             enable in the same cycle; the pass       -145.1 ps at the
             select decoded a stage early in each     gate enables and
             feeder                                   the south feeder
+ea68ff7     image results registered ahead of the    rtm_top_cts_8, setup
+            exit converters; the save stream leaves  -154.3 ps into the
+            through a skid with a registered ready   converters, -144.7 ps
+                                                     from save_out_ready
 ==========  =======================================  =====================

@@ -1,0 +1,64 @@
+rtm_top sign-off on detailed route 4 (partial)
+==============================================
+
+1. Run
+------
+
+The database of rtm_top_route_4 (161 violations) was taken through
+flow/top/finish.tcl of 5fc8099 without the ECO stage, in a build folder
+of its own whose ECO database is a link to the routed one: final
+database, DEF, GDS and extracted SPEF, 4 threads, 10 minutes. Then the
+sign-off command, in runs side by side, each with its own output
+folder::
+
+    D="-D top_odb=FINAL/6_final.odb -D top_gds=FINAL/6_final.gds"
+    signoff run signoff/rtm_top.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 3 $D --out build/signoff/r4_timing
+    signoff run signoff/rtm_top.toml --only structure,crossings,routing,antenna,placement,macros,grid,power,ir -j 2 $D --out build/signoff/r4_layout
+    signoff run signoff/rtm_top.toml --only lvs $D --out build/signoff/r4_lvs
+
+drc was not started: on detailed route 3 it took 4.3 hours on 3 cores,
+more than the session had left.
+
+2. Result
+---------
+
+From the final stage's report (6_final_steps.txt and 6_final_clock.txt),
+on the extracted parasitics, as estimates since the SRAM view is
+typical only:
+
+==================  ===========  ===========
+Figure              SS           FF
+==================  ===========  ===========
+setup WNS           -463.2 ps    -135.9 ps
+setup TNS           -679,670 ps  -4,555 ps
+hold WNS            -299.9 ps    -334.5 ps
+clock latency mean  863.9 ps     635.9 ps
+clock skew          488.0 ps     437.0 ps
+==================  ===========  ===========
+
+The worst setup skew is 711.7 ps, from the south feeder's column copy
+(clock at 1,201.8 ps) into tile 4 (490.2 ps), and the worst hold skew
+-592.4 ps, from SRAM g_buffer[9].g_sram[0] (332.9 ps) into the north
+role select's cross_row[62] (897.1 ps).
+
+From the sign-off runs, as they stood when this record was written::
+
+    PASS  structure    6 of 6 items
+    PASS  grid         7 of 7 items
+    PASS  placement    4 of 4 items
+    N/A   antenna      the kit has no antenna rules
+    FAIL  crossings    6 of 7 items
+
+crossings failed only on its pending row, which nothing fails under any
+more: lane 6's chain no longer ends on a synchroniser's first stage, so
+the row was removed. The other checks had not finished.
+
+3. Reading
+----------
+
+The routed top's timing is set by its clock tree. The tiles and SRAMs
+were balanced at the tree stage against register latencies that the
+placement estimate of the tree's wires put at 754 ps on average; on the
+routed wires the registers average 864 ps, and some branches come
+300 ps later than at the tree. The next tree must be judged on global
+route parasitics, or model its wires as the router lays them.

@@ -12,11 +12,12 @@ boundary save and restore on four 256x128 SRAMs, and the configuration ring.
 
 ![rtm_top after placement: tiles north and south, plane SRAMs in the middle, strip SRAMs east](doc/images/rtm_top_placed.png)
 
-The picture is the legally placed top of run `rtm_top_place_13`. A first
-routed top, with 1,713 routing violations left, is in
+The picture is the legally placed top of run `rtm_top_place_13`. The
+routed top of detailed route 4, with 161 routing violations left and
+without the ECO stage, is in
 [doc/images/rtm_top_routed.png](doc/images/rtm_top_routed.png)
-(`rtm_top_signoff_route_3`; one level of hierarchy, so the tiles show as
-outlines). The routed
+(`rtm_top_signoff_route_4`; one level of hierarchy, so the tiles show
+as outlines). The routed
 tile is in [doc/images/rtm_tile_routed.png](doc/images/rtm_tile_routed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -29,22 +30,21 @@ The figures below come from the runs named in each row, on the commits
 named there; the run records in [runs/](runs/) give the diagnosis of each.
 The tile was rebuilt from an empty `build/` on the flow of 8463fc8, and
 its sign-off repeats that of `rtm_tile_signoff_4` in every figure
-(`rtm_tile_signoff_5`). The top's flow changed in this round: pin
-channels of 32 um and row gaps of 12 um (c3a997b, from global route
-probe 4), a global route stage that routes and reports only (192dd23),
-delay cells ahead of early groups of port registers in the tree stage
-(abd5954), and setup repair in the ECO stage (670fc75). On that flow the
-top was rebuilt through its clock tree (`rtm_top_place_17`,
-`rtm_top_cts_8`) and global route (`rtm_top_grt_9`: overflow 229
-against 361, setup -497.7 ps at SS and hold -315.1 ps at FF on its
-parasitics without any repair, 54.5 minutes). It has not been routed
-in detail. The scan shift simulation passes through all nine chains of
-the placed top, the first time at that level (`rtm_top_scan_shift_1`). The only
-routed top is still detailed route 3 of global route 5 (831be9f, in a
-copy of the flow), on which the whole sign-off has run. A CI dry run
-(`.ci/run` on a clean clone with an empty HOME) passed on abd5954 (7
-passed, 0 failed); the commits after it change the top's ECO stage,
-which CI does not run, and records and documents.
+(`rtm_tile_signoff_5`). The top on the flow of 5fc8099 (32 um pin
+channels and 12 um row gaps, c3a997b) went through placement 17, clock
+tree 8 and global route 9 (overflow 229), and now through detailed
+route (`rtm_top_route_4`: 161 violations after eleven iterations) to a
+GDS without the ECO stage, on which the sign-off command ran
+(`rtm_top_signoff_route_4`). The ECO stage repaired setup from -463.2
+to -255.4 ps and hold from -334.5 to -242.4 ps on the routed wires, and
+its incremental route had not finished (`rtm_top_eco_1`). These
+databases were built in a copy of the flow whose files differ from
+5fc8099 in comments only. Three commits came after that flow: bb4a6dc
+(port register feeds in the tree stage, `rtm_top_cts_probe_2`),
+ea68ff7 (two register stages in the RTL, with its reason in the
+specification, Section 10.1) and records. No top has been built from
+them yet. A CI dry run (`.ci/run` on a clean clone with an empty HOME)
+passed on ea68ff7 (7 passed, 0 failed, 39 minutes).
 
 Closed:
 
@@ -54,17 +54,23 @@ Closed:
   setup and +6.2 ps hold, equal in every figure to the rebuild before it
   (`rtm_tile_signoff_5` and `rtm_tile_signoff_4`; `rtm_tile_signoff_3`
   read +27.3 and +6.0 ps); `runs/signoff.csv` records the figures.
-* RTL freeze at 39a902a (specification, Section 10.1). Three changes came
+* RTL freeze at 39a902a (specification, Section 10.1). Four changes came
   after it, each with its reason in its commit and in the table of that
   section: the role selects as an OR chain (39c00b7), one link per
-  buffer pair (7d05f85), and, in f96c04c, clock-gate enables that no
-  input port reaches in the same cycle and a pass select decoded a stage
-  early in each feeder (reason `rtm_top_cts_5`). On f96c04c the top bench
-  (16 of 16, bit-exact), coverage (100% lines, 99.6% branches), mutants
-  (30/30 and 19/20), the four-state reset simulation, the role chain
-  simulation and the model tests pass. OpenSTA with ideal clocks on its
-  synthesised netlist finds no path from an input port to a clock-gate
-  enable.
+  buffer pair (7d05f85), clock-gate enables that no input port reaches
+  in the same cycle and a pass select decoded a stage early in each
+  feeder (f96c04c, reason `rtm_top_cts_5`), and, in ea68ff7, a register
+  stage for the image results ahead of the exit converters and a skid
+  with a registered ready on the save stream (reason `rtm_top_cts_8`).
+  On ea68ff7 the top bench (16 of 16, bit-exact, 8.0000 points per
+  cycle), coverage (100% lines, 99.6% branches), mutants (30/30 and
+  19/20), the four-state reset simulation, the role chain simulation
+  and the model tests pass. The image stream now leaves one cycle
+  later and the save stream one beat later; the write stream is
+  unchanged. The surviving control mutant holds the save skid's head
+  gate enable open (rtl/rtm_skid.sv, line 72). It only changes
+  save_out_data while save_out_valid is low, which the interface leaves
+  free, so no bench check catches it and none was added.
 * `make signoff` takes both levels to GDS and runs the sign-off command and
   the project's own checks (`scripts/make_signoff.sh`). It has not yet run
   from a clean checkout to its end, since the top has not been routed
@@ -72,57 +78,60 @@ Closed:
 
 Open, in order:
 
-* Top route. Detailed route 3 (global route 5, 12 threads, stopped after
-  four iterations at 1,713 violations, `rtm_top_route_3`) is the only
-  routed top. On it the sign-off command gives (`rtm_top_signoff_route_3`):
-  structure, parasitics, corners and power pass (277.9 mW, an estimate);
-  lvs fails only on its 234 shorts; routing fails (310 shorts);
-  electrical fails (1,506 slew pins, no repair ran on its wires); slack
-  is -703.6 ps setup at SS and -202.1 ps hold at FF (estimates);
-  crossings failed on lane 6's chain end, fixed from placement 15 on;
-  drc fails 8 of 11 items with 2 to 10 markers each in metal and via
-  spacing (4.3 hours on 3 cores for the 659 windows it samples). The route has not
-  converged, and the ECO stage (`make top-eco`) has not run through. A
-  replay of it on that database, up to its route, took hold at FF from
-  -202.1 to -7.6 ps and destroyed the wires of 6,683 of its 14,010
-  touched nets, the rest being new (`rtm_top_eco_probe_1`); why the
-  earlier hold-only probe found no wires there is not understood. The
-  setup repair that 670fc75 adds to the ECO stage has not yet run.
-* Top flow time. Every round so far has started on a new machine with an
-  empty build. On this one the tile took 76 minutes to its GDS and its
-  sign-off 20; the top took 10 minutes to synthesis, 21 to its grid, 56
-  to placement and about 50 to its tree (a probe), and global route
-  alone about 55 minutes plus 15 of pin access. The repair that global
-  route ran before 192dd23 took another three hours, and four iterations
-  of detailed route took two hours on 12 threads. A routed and signed-off
-  top within one session therefore needs the route to converge in a few
-  iterations, which is what the floorplan change is for.
-* Top timing. On the RTL of f96c04c the placed top misses setup by
-  70.1 ps with ideal clocks, on SRAM read data into the west end of the
-  north role chain (`rtm_top_place_16`; -37.8 ps before it), and by
-  56.3 ps with the wider floorplan (`rtm_top_place_17`). On that
-  floorplan clock tree 8 misses setup by 154.3 ps at SS and hold by
-  128.1 ps at FF, with 264 ps of skew, on tile 4's image results into
-  the exit converters on the east edge, which the wider die lengthens
-  (`rtm_top_cts_8`). Clock
-  tree 7 misses setup by 99.2 ps at SS and hold by 77.4 ps at FF
-  (`rtm_top_cts_7`; clock tree 5 on the old RTL: -145.1 and -109.5 ps).
-  The worst paths are now img_out_ready into the image queue's head
-  (14 levels) and the image scale into the input stage's converters
-  (18 levels), for which a copy of the scale register beside the input
-  stage is still to be made. Global route 5 read -479.2 ps,
-  mostly SRAM read data that the route stretched through the SRAM band
-  (187 um between pins, about 450 um routed, 842 ps). Cutting wires at
-  100 um in the tree stage congested the band (overflow 5,969,
-  `rtm_top_grt_7`) and was reverted; 550e38a instead gives the worst
-  tenth of the nets by slack their paths in global route. The tree's
-  mean latency is 728 ps at SS with 175 ps of skew (`rtm_top_cts_7`).
-  The sign-off's port register skew was 84.8 ps against 45.45 ps on
-  detailed route 3; abd5954 delays the early groups in the tree stage,
-  which on a probe tree took the spread around the mean from -49.0 /
-  +47.1 to -39.3 / +42.1 ps (estimates), but on clock tree 8 found one
-  early group only and left -55.1 / +52.0 ps: there the spread lies
-  within groups and on late leaves, which need earlier taps.
+* Top route. Detailed route 4 is the first top route on the current
+  floorplan: global route 9's database, eleven iterations on 12
+  threads in 2 h 47 min, from 88,567 violations to 161 (72 shorts, 45
+  end-of-line keep-out, 28 metal spacing), nearly all on M4 to M6 in
+  two spots in the middle of the die where the north role select's
+  links meet (`rtm_top_route_4`). Its GDS, DEF and SPEF were written
+  without the ECO stage, and the sign-off command ran on them
+  (`rtm_top_signoff_route_4`). Structure, grid, placement and
+  crossings pass; the other groups are in that record.
+  Detailed route 3 (old floorplan, 1,713 violations) is superseded.
+* ECO stage. It ran for the first time on a routed top (detailed route
+  4, 12 threads). Its repairs on the routed parasitics took 21 minutes:
+  repair_design left setup at -463.2 ps, setup repair took it to
+  -256.0 ps at SS, and hold repair to -242.4 ps at FF with 9,123 hold
+  buffers, stopping on scan-in pins behind the skewed tree. Its
+  incremental global route of 33,436 nets was still running after an
+  hour, single-threaded, when these records were written, so its
+  detailed route, final stage and sign-off have not run
+  (`rtm_top_eco_1`).
+* Top clock tree after routing. The tree's mean latency at SS grew from
+  754 ps at clock tree 8 to 871 ps at global route 9, and its skew from
+  264 to 482 ps; on the routed wires it is 864 ps and 488 ps. The
+  latest registers are the south feeder's column copies (1,202 ps at SS,
+  891 ps was the latest at the tree), which launch the worst setup
+  paths into tile 4's operands, while the tiles' clock pins stand 96 to
+  137 ps ahead of the register mean. The placement estimate of the
+  tree's wires (M5) is therefore far from what the router builds; where
+  the extra delay arises has not been traced. This, not the logic, now
+  sets the top's timing.
+* Top flow time. Every round has started on a new machine with an
+  empty build, except this one, which kept the last build. The tile
+  takes 76 minutes to its GDS; the top 10 minutes to synthesis, 21 to
+  its grid, 56 to placement, 44 to its tree and 55 to global route;
+  detailed route 2 h 47 min on 12 threads. The ECO stage's incremental
+  global route is the next bottleneck.
+* Top timing. On the RTL of f96c04c and the wider floorplan, placement
+  17 misses setup by 56.3 ps with ideal clocks, and clock tree 8 by
+  154.3 ps at SS and hold by 128.1 ps at FF, on tile 4's image results
+  into the exit converters and save_out_ready into the save queue's
+  head (`rtm_top_cts_8`); ea68ff7 registers both. On detailed route 4
+  without the ECO stage, setup is -463.2 ps at SS and hold -334.5 ps at
+  FF on the extracted parasitics (estimates), on the south feeder's
+  column copies into tile 4's operands and the north role selects
+  (center_buffer[8] into cross_row[1]), both launched from the late
+  branches above. The SRAM read path's routed slack has not been read
+  on its own, so whether the fallback of the specification, Section
+  8.1, is needed is still open.
+* Port register skew. bb4a6dc feeds late groups of port registers from
+  earlier taps and delays single early registers in the tree stage. On
+  clock tree 8's database the spread around the mean went from -55.4 /
+  +51.7 to -29.1 / +21.9 ps at SS and -34.3 / +23.6 ps at FF, within
+  the sign-off's 45.45 ps (`rtm_top_cts_probe_2`, estimates). No tree
+  has been built with it, and the routed tree's growth above would undo
+  it unless the tree's wires are modelled better.
 * Top power grid. The static VSS drop on detailed route 3 was 3.50%
   against 2.5% (VDD 1.87%), in the 8 um gap between the middle tiles,
   where no VSS M7 strap reached the gap's M6. 8b64915 narrows the tile
@@ -164,7 +173,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on a rebuild from an empty build | `rtm_tile_signoff_4` |
 | Top setup WNS at SS, placed | ≥ −45 ps | −70.1 ps (estimate; −37.8 ps on the RTL before f96c04c, `rtm_top_place_15`) | `rtm_top_place_16`, 8b64915 |
 | Top setup WNS at SS, clock tree | ≥ 0 | −154.3 ps on the wider floorplan (estimate); −99.2 ps on the old one | `rtm_top_cts_8`, abd5954; `rtm_top_cts_7`, 8b64915 |
-| Top setup and hold, routed | ≥ 0 at every corner | −703.6 ps at SS, −202.1 ps at FF on an unconverged route (estimates) | `rtm_top_signoff_route_3`, 831be9f |
+| Top setup and hold, routed | ≥ 0 at every corner | −463.2 ps at SS, −334.5 ps at FF on detailed route 4 without the ECO stage; −255.4 / −242.4 ps after the ECO stage's repairs, before its route (estimates) | `rtm_top_signoff_route_4`, `rtm_top_eco_1`, 5fc8099 |
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
 | Hold at FF, top | ≥ 0 | −128.1 ps with the tree, 11,935 hold buffers (estimate); −77.4 ps on the old floorplan | `rtm_top_cts_8`; `rtm_top_cts_7` |
 | Scan shift simulation | every chain shifts | top 9 of 9 chains, 50,992 flops (placed); tile 4 of 4 (routed) | `rtm_top_scan_shift_1`, abd5954 |
@@ -182,7 +191,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top f96c04c |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% lines, 99.6% branches | sign-off `coverage`, tile 17d1040, top 39a902a |
 | Flat timing | ≥ 0 across the hierarchy | tile alone +27.3 / +6.0 ps; top −703.6 / −202.1 ps, inside the tiles +24.6 / +6.2 ps | `make flat-timing`, builds of `rtm_tile_signoff_3` and `rtm_top_signoff_route_3` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top on clock tree 4: placement, macros, grid, structure, equiv and gatesim pass; on detailed route 3: structure, parasitics, corners and power pass, lvs, routing, electrical, ir, clocks and slack fail, crossings and drc failed, sdc, constrained and exceptions pass | `rtm_tile_signoff_4`, `rtm_top_signoff_cts_4`, `rtm_top_signoff_route_3` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top on detailed route 4: structure, grid, placement and crossings pass, the rest in its record; on detailed route 3: parasitics, corners, power, sdc, constrained and exceptions passed, lvs, routing, electrical, ir, clocks, slack and drc failed | `rtm_tile_signoff_4`, `rtm_top_signoff_route_4`, `rtm_top_signoff_route_3` |
 
 ## Using it
 
