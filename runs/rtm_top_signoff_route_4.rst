@@ -60,5 +60,21 @@ The routed top's timing is set by its clock tree. The tiles and SRAMs
 were balanced at the tree stage against register latencies that the
 placement estimate of the tree's wires put at 754 ps on average; on the
 routed wires the registers average 864 ps, and some branches come
-300 ps later than at the tree. The next tree must be judged on global
-route parasitics, or model its wires as the router lays them.
+300 ps later than at the tree.
+
+The clock path of u_feeder_south/column_copy[63], read with
+report_checks -format full_clock_expanded on the SS parasitics of this
+SPEF, shows where (times at SS)::
+
+    clkbuf_1_1_1_clock_root_wide_net/Y           445.2   fanout 4, 82.1 fF
+    u_feeder_south/u_window_gate/u_icg/CLK       649.3   slew 610.7, wire 204.1
+    u_feeder_south/u_window_gate/u_icg/GCLK      733.0
+    clkbuf_leaf_31_u_feeder_south/window_clk/Y  1198.5   eleven buffers below the gate
+    u_feeder_south/column_copy[63]/CLK          1201.8
+
+The wide root branch's last buffer drives the south window gate over a
+wire whose slew the tree stage's estimate did not show, and the one
+gate then needs eleven buffers to reach registers along the whole
+south row. Splitting wide gates by region, placing each near its feed,
+and repairing the clock nets on global-route parasitics are the
+candidates for the next tree.

@@ -103,10 +103,15 @@ Open, in order:
   latest registers are the south feeder's column copies (1,202 ps at SS,
   891 ps was the latest at the tree), which launch the worst setup
   paths into tile 4's operands, while the tiles' clock pins stand 96 to
-  137 ps ahead of the register mean. The placement estimate of the
-  tree's wires (M5) is therefore far from what the router builds; where
-  the extra delay arises has not been traced. This, not the logic, now
-  sets the top's timing.
+  137 ps ahead of the register mean. The clock path to those copies,
+  read on the routed parasitics, shows two causes. The wide root
+  branch's last buffer drives the south window gate over a wire with
+  611 ps of slew and 204 ps of delay, which the tree stage's estimate
+  did not show. Below that one gate the tree is eleven buffers deep
+  (470 ps) to reach registers along the whole south row. Splitting wide
+  gates by region, placing them near their feed, and repairing the clock
+  nets on global-route parasitics are the candidates. This, not the
+  logic, now sets the top's timing.
 * Top flow time. Every round has started on a new machine with an
   empty build, except this one, which kept the last build. The tile
   takes 76 minutes to its GDS; the top 10 minutes to synthesis, 21 to
