@@ -47,7 +47,24 @@ From the sign-off runs, as they stood when this record was written::
     PASS  grid         7 of 7 items
     PASS  placement    4 of 4 items
     N/A   antenna      the kit has no antenna rules
+    PASS  power        4 of 4 items
     FAIL  crossings    6 of 7 items
+
+The timing run's own reports (timing/func/CORNER/setup.rpt, hold.rpt
+and max_slew.rpt) were complete before its verdict, and give in the
+functional mode:
+
+======  ===========  ===========  ==================
+corner  setup WNS    hold WNS     pins over slew
+======  ===========  ===========  ==================
+SS      -463.2 ps    -299.9 ps    2,834
+TT      -263.6 ps    -307.6 ps    1,434
+FF      -135.9 ps    -334.5 ps    1,217
+======  ===========  ===========  ==================
+
+The slew misses are led by the north role select's link inputs (1.10 ns
+against 0.32 ns), which only the ECO stage repairs, and 3 pins break
+the capacitance limit at each corner.
 
 crossings failed only on its pending row, which nothing fails under any
 more: lane 6's chain no longer ends on a synchroniser's first stage, so
