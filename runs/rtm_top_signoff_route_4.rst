@@ -48,6 +48,8 @@ From the sign-off runs, as they stood when this record was written::
     PASS  placement    4 of 4 items
     N/A   antenna      the kit has no antenna rules
     PASS  power        4 of 4 items
+    PASS  corners      11 of 11 items
+    OPEN  lvs          6 of 7 items (37 shorts)
     FAIL  crossings    6 of 7 items
 
 The timing run's own reports (timing/func/CORNER/setup.rpt, hold.rpt
@@ -65,6 +67,12 @@ FF      -135.9 ps    -334.5 ps    1,217
 The slew misses are led by the north role select's link inputs (1.10 ns
 against 0.32 ns), which only the ECO stage repairs, and 3 pins break
 the capacitance limit at each corner.
+
+lvs found 37 shorts, from the route's 72 short violations: one joins
+a net of the north role select's link of pair 3 (net5806) to VDD, and
+the others join SRAM read data bits to the north role select's links
+(read_data[5091] to u_select_north/_1545_, for one). Detailed route 3
+had 234. The other six items pass.
 
 crossings failed only on its pending row, which nothing fails under any
 more: lane 6's chain no longer ends on a synchroniser's first stage, so
