@@ -8,7 +8,7 @@ The port register section of flow/top/cts.tcl as committed with this
 record, applied to the final database of clock tree 8
 (rtm_top_cts_8) in a scratch session on 2 threads. The session read
 that database and the functional SDC, estimated placement parasitics
-with propagated clocks, and then sourced the tree stage's helper
+with propagated clocks, and then sourced the tree stage's own
 procedures and the port section alone. In the flow the section runs
 before repair; here it ran after clock tree 8's repair, so the slack
 below is the section's own cost and not a flow figure.

@@ -17,7 +17,7 @@ folder::
     signoff run signoff/rtm_top.toml --only lvs $D --out build/signoff/r4_lvs
 
 drc was not started: on detailed route 3 it took 4.3 hours on 3 cores,
-more than the session had left.
+more than the time left for these runs.
 
 2. Result
 ---------

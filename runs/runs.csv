@@ -74,4 +74,4 @@ rtm_top_grt_probe_5,rtm_top,grt,,,,105,,,c3a997b,global route alone on placement
 rtm_top_grt_9,rtm_top,grt,-497.7,-558063.2,-315.1,229,,183106,192dd23,wider floorplan (c3a997b) and no repair in the stage; 54.5 min; worst paths role selects and feeder words, slew-limited select nets await the ECO stage
 rtm_top_cts_probe_2,rtm_top,cts,-157.7,-144432.1,-127.5,,,,bb4a6dc,port section on clock tree 8's database: port register spread -55.4/+51.7 to -29.1/+21.9 ps at SS and -40.2/+42.5 to -34.3/+23.6 at FF
 rtm_top_route_4,rtm_top,route,,,,,161,,5fc8099,global route 9 to detailed route in 11 iterations (2 h 47 min on 12 threads): 88567 to 161 violations; 5.30 m of wire
-rtm_top_eco_1,rtm_top,eco,-255.4,-599645.7,-242.4,,,,5fc8099,ECO repairs on detailed route 4: setup -463.2 to -255.4 ps, hold -334.5 to -242.4 ps with 9123 hold buffers; incremental global route of 33436 nets did not finish in the session
+rtm_top_eco_1,rtm_top,eco,-255.4,-599645.7,-242.4,,,,5fc8099,ECO repairs on detailed route 4: setup -463.2 to -255.4 ps, hold -334.5 to -242.4 ps with 9123 hold buffers; incremental global route of 33436 nets had not finished when recorded
