@@ -50,6 +50,9 @@ From the sign-off runs, as they stood when this record was written::
     PASS  power        4 of 4 items
     PASS  corners      11 of 11 items
     OPEN  lvs          6 of 7 items (37 shorts)
+    PASS  parasitics   3 of 3 items
+    OPEN  slack        18 of 36 items
+    OPEN  electrical   1 of 13 items
     FAIL  crossings    6 of 7 items
 
 The timing run's own reports (timing/func/CORNER/setup.rpt, hold.rpt
@@ -67,6 +70,15 @@ FF      -135.9 ps    -334.5 ps    1,217
 The slew misses are led by the north role select's link inputs (1.10 ns
 against 0.32 ns), which only the ECO stage repairs, and 3 pins break
 the capacitance limit at each corner.
+
+slack fails setup and hold at every corner in both modes, as in the
+table above, and two more kinds. Minimum pulse width fails on 80 clock
+pins of the south role select (u_select_south/y_buffer[69], -118.1 ps
+at SS), whose clock edges the long wires degrade. Output hold fails on
+img_out_data (-31.6 ps at SS, -61.2 ps at FF, 370 of 690 ports at FF).
+electrical fails on slew at every corner (2,833 pins at SS) and on two
+capacitance pins of the south role select's links (48.4 fF against
+46.1 fF); fanout has no limit.
 
 lvs found 37 shorts, from the route's 72 short violations: one joins
 a net of the north role select's link of pair 3 (net5806) to VDD, and

@@ -88,7 +88,9 @@ Open, in order:
   (`rtm_top_signoff_route_4`). Structure, grid, placement, crossings
   and power pass. Its timing reports give setup -463.2 ps at SS and
   hold -334.5 ps at FF, and 2,834 pins over the slew limit at SS,
-  which only the ECO stage repairs. Corners passes, and lvs fails only
+  which only the ECO stage repairs. Minimum pulse width fails on 80
+  clock pins of the south role select and output hold on img_out_data.
+  Corners and parasitics pass, and lvs fails only
   on 37 shorts (234 on detailed route 3), one of them a north role
   select net to VDD. Routing, IR drop and the clock checks had not
   finished when the records were written, and drc was not started
@@ -202,7 +204,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top f96c04c |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% lines, 99.6% branches | sign-off `coverage`, tile 17d1040, top 39a902a |
 | Flat timing | ≥ 0 across the hierarchy | tile alone +27.3 / +6.0 ps; top −703.6 / −202.1 ps, inside the tiles +24.6 / +6.2 ps | `make flat-timing`, builds of `rtm_tile_signoff_3` and `rtm_top_signoff_route_3` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top on detailed route 4: structure, grid, placement, crossings, power and corners pass, lvs fails on 37 shorts, setup -463.2 ps and hold -334.5 ps in its timing reports, the rest in its record; on detailed route 3: parasitics, corners, power, sdc, constrained and exceptions passed, lvs, routing, electrical, ir, clocks, slack and drc failed | `rtm_tile_signoff_4`, `rtm_top_signoff_route_4`, `rtm_top_signoff_route_3` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top on detailed route 4: structure, grid, placement, crossings, power, corners and parasitics pass, lvs fails on 37 shorts, slack (18 of 36) and electrical (1 of 13) fail, setup -463.2 ps and hold -334.5 ps in its timing reports, the rest in its record; on detailed route 3: parasitics, corners, power, sdc, constrained and exceptions passed, lvs, routing, electrical, ir, clocks, slack and drc failed | `rtm_tile_signoff_4`, `rtm_top_signoff_route_4`, `rtm_top_signoff_route_3` |
 
 ## Using it
 
