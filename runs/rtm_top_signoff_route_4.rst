@@ -74,7 +74,8 @@ the capacitance limit at each corner.
 slack fails setup and hold at every corner in both modes, as in the
 table above, and two more kinds. Minimum pulse width fails on 80 clock
 pins of the south role select (u_select_south/y_buffer[69], -118.1 ps
-at SS), whose clock edges the long wires degrade. Output hold fails on
+at SS); its cause was not traced, and the slow clock edges of the long
+branches are the likely one. Output hold fails on
 img_out_data (-31.6 ps at SS, -61.2 ps at FF, 370 of 690 ports at FF).
 electrical fails on slew at every corner (2,833 pins at SS) and on two
 capacitance pins of the south role select's links (48.4 fF against
