@@ -91,6 +91,23 @@ crossings failed only on its pending row, which nothing fails under any
 more: lane 6's chain no longer ends on a synchroniser's first stage, so
 the row was removed. The other checks had not finished.
 
+The project's flat timing (scripts/flat_timing.sh, both netlists with
+their SPEF, 4 threads) gave in the functional mode, before its shift
+mode run had finished:
+
+==========================  =========  =========
+Figure                      SS setup   FF hold
+==========================  =========  =========
+worst                       -528.0 ps  -334.5 ps
+top into tiles              -528.0 ps  -3.7 ps
+tiles into top              -133.1 ps  -70.5 ps
+inside the tiles            +24.6 ps   +6.2 ps
+==========================  =========  =========
+
+Flat, the worst setup path ends inside tile 4 (column_copy[120] into
+neighbour_z[120]), 65 ps worse than at the tile's port in the views.
+The tiles' own paths keep the figures of the tile's sign-off.
+
 3. Reading
 ----------
 

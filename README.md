@@ -161,11 +161,12 @@ Open, in order:
   overflows by 105. A placement with 16 um row gaps reads -38.0 ps
   against -56.3 ps with 12 um (`rtm_top_place_probe_1`), but its route
   overflows by 336, so the flow keeps 12 um (`rtm_top_grt_probe_5`).
-* Flat timing and targets at the top ran on detailed route 3: flat
-  timing gives the sign-off's slack at the top and +24.6 / +6.2 ps
-  inside the tiles; `make check-targets LEVEL=top` gives an SLVT share
-  of 9.02%. Both wait for a converged route, as do the SRAM read path's
-  routed slack (M6) and the sign-off's IR drop with the bump model (R8).
+* Flat timing on detailed route 4 gives -528.0 ps setup at SS into
+  tile 4 and -334.5 ps hold at FF, and +24.6 / +6.2 ps inside the
+  tiles. `make check-targets LEVEL=top` ran on detailed route 3 only
+  (SLVT share 9.02%). Both wait for a converged route, as do the SRAM
+  read path's routed slack (M6) and the sign-off's IR drop with the bump
+  model (R8), whose run on detailed route 4 had not finished.
 * Size. The top's own logic synthesises to 112,399 cells (f96c04c)
   against the 40,000 of the limits file, and the tile to 31,349 against
   27,000, so the corrected planned sizes stand in the specification
@@ -203,7 +204,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Top power | none | 277.9 mW on the bench workload (estimate) | `rtm_top_signoff_route_3` |
 | Mutants caught | 85% of 30, 70% of 20 control | tile 30/30 and 20/20, top 30/30 and 19/20 | sign-off `mutants`, tile 17d1040, top f96c04c |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% lines, 99.6% branches | sign-off `coverage`, tile 17d1040, top 39a902a |
-| Flat timing | ≥ 0 across the hierarchy | tile alone +27.3 / +6.0 ps; top −703.6 / −202.1 ps, inside the tiles +24.6 / +6.2 ps | `make flat-timing`, builds of `rtm_tile_signoff_3` and `rtm_top_signoff_route_3` |
+| Flat timing | ≥ 0 across the hierarchy | tile alone +27.3 / +6.0 ps; top on detailed route 4 without the ECO stage −528.0 / −334.5 ps, inside the tiles +24.6 / +6.2 ps | `make flat-timing`, builds of `rtm_tile_signoff_3` and `rtm_top_signoff_route_4` |
 | Sign-off | SIGNOFF PASS at both levels | tile PASS (28 checks); top on detailed route 4: structure, grid, placement, crossings, power, corners and parasitics pass, lvs fails on 37 shorts, slack (18 of 36) and electrical (1 of 13) fail, setup -463.2 ps and hold -334.5 ps in its timing reports, the rest in its record; on detailed route 3: parasitics, corners, power, sdc, constrained and exceptions passed, lvs, routing, electrical, ir, clocks, slack and drc failed | `rtm_tile_signoff_4`, `rtm_top_signoff_route_4`, `rtm_top_signoff_route_3` |
 
 ## Using it
