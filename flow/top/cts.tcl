@@ -67,12 +67,17 @@ puts "detached [llength $tile_pins] tile pins and [dict size $sram_gates] SRAM g
 # non-default rules, so the tree is built without them.
 repair_clock_inverters
 
-# The tree builder hangs all clock gates on one H-tree, which reaches a
-# gate at the die centre as late as one at the edge. Gates whose
-# registers span 400 um or more (width plus height) get a root branch of
-# their own, so that their die-wide subtrees start earlier, and all
-# other sinks get a second branch. The builder moves a gate to the
-# middle of its registers only on the port net, so that is done here.
+# On clock tree 8 the two window gates of the feeders each drove
+# 2,193 registers over the whole die (925 um of width plus height),
+# and nine other gates 180 to 2,248 registers over 400 um or more.
+# Below such a gate the tree builder made a subtree eleven buffers
+# deep (470 ps at SS on route 4), and the south feeder's registers
+# were clocked about 1,200 ps after the clock input, against a mean
+# of 864 ps. Each gate whose registers span 300 um or more is
+# therefore cloned by region: its registers are split into parts of
+# under 250 um, and each part gets its own copy of the gate, with the
+# same enable and test enable, at the middle of its registers. The
+# copies are the same function, so the netlist stays equivalent.
 proc sink_box {net} {
   set box {}
   foreach iterm [$net getITerms] {
@@ -87,50 +92,110 @@ proc sink_box {net} {
   return $box
 }
 
-proc root_branch {name pins} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
+proc box_span {box} {
+  lassign $box x0 y0 x1 y1
+  return [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]
+}
+
+proc place_at_middle {inst pins} {
+  if {![llength $pins]} return
   set sum_x 0
   set sum_y 0
   foreach iterm $pins {
     lassign [pin_location $iterm] x y
     incr sum_x $x
     incr sum_y $y
-    $iterm disconnect
-    $iterm connect $net
   }
-  [$buffer findITerm A] connect [[$block findBTerm clk] getNet]
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
+  $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $inst setPlacementStatus PLACED
 }
 
-set wide_span  400.0
-set wide_pins  {}
-set other_pins {}
+set clone_span    300.0
+set clone_part    250.0
+set clone_minimum 32
+
+# The registers are halved at the median of the longer side of their
+# box until each part spans under 250 um or holds under 64 registers.
+proc split_pins {pins} {
+  global clone_part clone_minimum
+  set box {}
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  if {[box_span $box] < $clone_part || [llength $pins] < 2 * $clone_minimum} {
+    return [list $pins]
+  }
+  lassign $box x0 y0 x1 y1
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set keyed [lmap iterm $pins { list [lindex [pin_location $iterm] $axis] $iterm }]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]]] [split_pins [lrange $sorted $half end]]]
+}
+
+proc clone_gate {gate} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  set parts [split_pins $sinks]
+  set index 0
+  foreach pins $parts {
+    if {$index == 0} {
+      place_at_middle $gate $pins
+      incr index
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_r$index]
+    foreach iterm [$gate getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "GCLK" || [$iterm getNet] eq "NULL"} continue
+      [$clone findITerm $name] connect [$iterm getNet]
+    }
+    set net [odb::dbNet_create $block [$output getName]_r$index]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_middle $clone $pins
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+set stream [open ${prefix}_gates.txt w]
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lassign [sink_box [[$inst findITerm GCLK] getNet]] x0 y0 x1 y1
-    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-    $inst setPlacementStatus PLACED
-    if {[ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]] >= $wide_span} {
-      lappend wide_pins $iterm
-      continue
-    }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set span [box_span [sink_box $output]]
+  set registers [expr {[llength [$output getITerms]] - 1}]
+  if {$span >= $clone_span} {
+    set copies [clone_gate $inst]
+    puts $stream [format "%-60s registers %5d  span %6.1f um  copies %d" [$inst getName] $registers $span $copies]
+  } else {
+    place_at_middle $inst [lmap pin [$output getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
   }
-  lappend other_pins $iterm
 }
-root_branch clock_root_wide $wide_pins
-root_branch clock_root_rest $other_pins
-puts "root branches: [llength $wide_pins] wide gates, [llength $other_pins] other sinks"
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  puts $stream [format "after %-54s registers %5d  span %6.1f um" [$inst getName] \
+    [expr {[llength [$output getITerms]] - 1}] [box_span [sink_box $output]]]
+}
+close $stream
 
-# The gates and branch buffers land on other cells and on SRAMs. They
-# are legalised before the tree is built, or the placement after the
-# tree moves them by up to 50 um and unbalances the two branches.
+# The gates land on other cells and on SRAMs. They are legalised
+# before the tree is built, or the placement after the tree moves them
+# by up to 50 um.
 detailed_placement
 
 # At the default unbalance ratio of 0.6 the H-tree gave a few leaves to
@@ -240,13 +305,38 @@ proc feed_estimate {arrival distance} {
   return [expr {$arrival + $stages * (25.0 + 0.15 * $length + 1.2e-3 * $length * $length)}]
 }
 
+# Nets below a buffer's input pin, through buffers: a feed of that
+# buffer must not start there, or the clock would loop.
+proc nets_below {anchor} {
+  set below [dict create]
+  set inst [$anchor getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return $below
+  }
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $below $net]} continue
+    dict set below $net 1
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$other getMaster] getName]]} {
+        lappend nets [[$other findITerm Y] getNet]
+      }
+    }
+  }
+  return $below
+}
+
 proc place_feed {feed anchor aim taps} {
   lassign [pin_location $anchor] x y
+  set below [nets_below $anchor]
   set best ""
   set earliest ""
   foreach reach {40 80 160 320 640} {
     foreach tap $taps {
       lassign $tap net tap_x tap_y arrival
+      if {[dict exists $below $net]} continue
       set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
       if {$distance > $reach} continue
       set estimate [feed_estimate $arrival $distance]

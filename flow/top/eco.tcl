@@ -27,6 +27,11 @@ set min_routing_layer M2
 set max_routing_layer M7
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# The incremental route sees the same capacity as the global route
+# stage.
+set_global_routing_layer_adjustment $min_routing_layer-M4 0.25
+set_global_routing_layer_adjustment M5-$max_routing_layer 0.10
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
@@ -136,7 +141,16 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed cells new, resized or moved; [dict size $dirty] nets touched, $rerouted of them lose their wires; $wired nets keep theirs"
 
-global_route -end_incremental -verbose
+# global_route sets its congestion options again on every call, so an
+# end without them runs up to 50 congestion iterations and may not
+# stop on overflow. On the ECO stage's first run (rtm_top_eco_1) the
+# end of the incremental route over 33,436 nets had not finished after
+# more than two hours. It takes the global route stage's ten
+# iterations and keeps the route where overflow remains.
+global_route -end_incremental -verbose \
+  -congestion_iterations 10 \
+  -critical_nets_percentage 10 \
+  -allow_congestion
 
 # ------------------------------------------------------------------
 # Route, fill
