@@ -32,18 +32,19 @@ The tile was rebuilt from an empty `build/` on the flow of 8463fc8, and
 its sign-off repeats that of `rtm_tile_signoff_4` in every figure
 (`rtm_tile_signoff_5`). The top on the flow of 5fc8099 (32 um pin
 channels and 12 um row gaps, c3a997b) went through placement 17, clock
-tree 8 and global route 9 (overflow 229), and now through detailed
-route (`rtm_top_route_4`: 161 violations after eleven iterations) to a
-GDS without the ECO stage, on which the sign-off command ran
-(`rtm_top_signoff_route_4`). The ECO stage repaired setup from -463.2
-to -255.4 ps and hold from -334.5 to -242.4 ps on the routed wires, and
-its incremental route had not finished (`rtm_top_eco_1`). These
-databases were built in a copy of the flow whose files differ from
-5fc8099 in comments only. Three commits came after that flow: bb4a6dc
-(port register feeds in the tree stage, `rtm_top_cts_probe_2`),
-ea68ff7 (two register stages in the RTL, with its reason in the
-specification, Section 10.1) and records. No top has been built from
-them yet. A CI dry run (`.ci/run` on a clean clone with an empty HOME)
+tree 8 and global route 9 (overflow 229), and through detailed route
+(`rtm_top_route_4`: 161 violations after eleven iterations) to a GDS
+without the ECO stage, on which the sign-off command ran
+(`rtm_top_signoff_route_4`). 958a7bf clones wide clock gates by region
+in the tree stage; on placement 17 (RTL of f96c04c) its tree holds
+-10.1 ps of hold at FF against -128.1 ps (`rtm_top_cts_9`), but at
+global route its skew still grows from 204 to 375 ps and hold is
+-312.7 ps (`rtm_top_grt_10`), on leaf clock nets that the router lays
+on M1 to M3. These databases were built in a copy of the flow whose
+files differ from the commits named in comments only. The top of the
+current RTL (ea68ff7, with bb4a6dc and 958a7bf) was rebuilt from
+synthesis in `build/` to its tree (`rtm_top_cts_10`).
+A CI dry run (`.ci/run` on a clean clone with an empty HOME)
 passed on ea68ff7 (7 passed, 0 failed, 39 minutes).
 
 Closed:
@@ -101,31 +102,42 @@ Open, in order:
   repair_design left setup at -463.2 ps, setup repair took it to
   -256.0 ps at SS, and hold repair to -242.4 ps at FF with 9,123 hold
   buffers, stopping on scan-in pins behind the skewed tree. Its
-  incremental global route of 33,436 nets was still running after an
-  hour, single-threaded, when these records were written, so its
-  detailed route, final stage and sign-off have not run
-  (`rtm_top_eco_1`).
-* Top clock tree after routing. The tree's mean latency at SS grew from
-  754 ps at clock tree 8 to 871 ps at global route 9, and its skew from
-  264 to 482 ps; on the routed wires it is 864 ps and 488 ps. The
-  latest registers are the south feeder's column copies (1,202 ps at SS,
-  891 ps was the latest at the tree), which launch the worst setup
-  paths into tile 4's operands, while the tiles' clock pins stand 96 to
-  137 ps ahead of the register mean. The clock path to those copies,
-  read on the routed parasitics, shows two causes. The wide root
-  branch's last buffer drives the south window gate over a wire with
-  611 ps of slew and 204 ps of delay, which the tree stage's estimate
-  did not show. Below that one gate the tree is eleven buffers deep
-  (470 ps) to reach registers along the whole south row. Splitting wide
-  gates by region, placing them near their feed, and repairing the clock
-  nets on global-route parasitics are the candidates. This, not the
-  logic, now sets the top's timing.
-* Top flow time. Every round has started on a new machine with an
-  empty build, except this one, which kept the last build. The tile
-  takes 76 minutes to its GDS; the top 10 minutes to synthesis, 21 to
-  its grid, 56 to placement, 44 to its tree and 55 to global route;
-  detailed route 2 h 47 min on 12 threads. The ECO stage's incremental
-  global route is the next bottleneck.
+  incremental global route of 33,436 nets had not finished after two
+  hours (`rtm_top_eco_1`). global_route sets its congestion options
+  anew on every call, so that end ran with 50 congestion iterations
+  and no leave to stop on overflow; 958a7bf gives it the global route
+  stage's ten iterations, layer adjustments and -allow_congestion. A
+  second run on the same database with 958a7bf repeated the repairs to
+  the same figures, and its incremental route was still in maze
+  routing after 40 minutes when these records were written, so the
+  change has not yet shown a gain. Its repairs also run with wire load
+  models on the nets they add (EST-0027).
+* Top clock tree after routing. On clock tree 8 the tree's mean
+  latency at SS grew from 754 ps at the tree stage to 871 ps at global
+  route 9 and 864 ps routed, and its skew from 264 to 488 ps. The south
+  feeder's column copies were clocked at 1,202 ps, below one window
+  gate that drove 2,193 registers across the die through a subtree
+  eleven buffers deep, reached over an unrepaired wire with 611 ps of
+  slew. 958a7bf clones each clock gate whose registers span 300 um or
+  more into parts under 250 um (14 gates into 105 copies), and drops
+  the wide root branch. At the tree stage (`rtm_top_cts_9`) the mean is
+  689 ps, the skew 204 ps, setup -129.1 ps and hold -10.1 ps (tree 8:
+  -154.3 and -128.1 ps). At global route 10 the mean grows only 37 ps,
+  but the skew grows to 375 ps and hold to -312.7 ps at FF: the router
+  lays the tree's leaf nets with the signals on M1 to M3, around the
+  congested middle, where the tree stage estimated them on M5 with
+  their Steiner length. The worst leaf net has 26 registers within
+  91 um and about 315 um of guides on M1 to M3, 247 ps at FF to its
+  last register. A tree estimated with M3's resistance is being built
+  in a copy of the flow (`rtm_top_cts_probe_3`). This, not the logic,
+  still sets the top's timing.
+* Top flow time. Every round but the last two started on a new
+  machine with an empty build. The tile takes 76 minutes to its GDS.
+  The top of the current RTL took 1 h 39 min from the tile's views to
+  placement in `build/`, 74 minutes for its tree (`rtm_top_cts_10`,
+  4 threads); global route takes 61 to 72 minutes and detailed route
+  2 h 47 min on 12 threads. The ECO stage's incremental global route
+  is the next bottleneck.
 * Top timing. On the RTL of f96c04c and the wider floorplan, placement
   17 misses setup by 56.3 ps with ideal clocks, and clock tree 8 by
   154.3 ps at SS and hold by 128.1 ps at FF, on tile 4's image results
@@ -140,11 +152,11 @@ Open, in order:
   8.1, is needed is still open.
 * Port register skew. bb4a6dc feeds late groups of port registers from
   earlier taps and delays single early registers in the tree stage. On
-  clock tree 8's database the spread around the mean went from -55.4 /
-  +51.7 to -29.1 / +21.9 ps at SS and -34.3 / +23.6 ps at FF, within
-  the sign-off's 45.45 ps (`rtm_top_cts_probe_2`, estimates). No tree
-  has been built with it, and the routed tree's growth above would undo
-  it unless the tree's wires are modelled better.
+  clock tree 9 the spread around the mean is -25.3 / +22.5 ps at SS and
+  -34.1 / +33.2 ps at FF, within the sign-off's 45.45 ps
+  (`rtm_top_cts_9`, estimates); on the current RTL -13.8 / +32.2 and
+  -17.2 / +32.8 ps (`rtm_top_cts_10`). The tree's growth at global
+  route above would undo it unless the leaf wires are modelled better.
 * Top power grid. The static VSS drop on detailed route 3 was 3.50%
   against 2.5% (VDD 1.87%), in the 8 um gap between the middle tiles,
   where no VSS M7 strap reached the gap's M6. 8b64915 narrows the tile
