@@ -108,10 +108,11 @@ Open, in order:
   and no leave to stop on overflow; 958a7bf gives it the global route
   stage's ten iterations, layer adjustments and -allow_congestion. A
   second run on the same database with 958a7bf repeated the repairs to
-  the same figures, and its incremental route was still in maze
-  routing after 40 minutes when these records were written, so the
-  change has not yet shown a gain. Its repairs also run with wire load
-  models on the nets they add (EST-0027).
+  the same figures, and its incremental route was still in maze routing
+  after 1 h 57 min (`rtm_top_eco_2`), so the change gave no gain that
+  could be seen. At this size the stage serves only a routed top that
+  needs few changes. Its repairs also run with wire load models on the
+  nets they add (EST-0027).
 * Top clock tree after routing. On clock tree 8 the tree's mean
   latency at SS grew from 754 ps at the tree stage to 871 ps at global
   route 9 and 864 ps routed, and its skew from 264 to 488 ps. The south
