@@ -75,3 +75,9 @@ rtm_top_grt_9,rtm_top,grt,-497.7,-558063.2,-315.1,229,,183106,192dd23,wider floo
 rtm_top_cts_probe_2,rtm_top,cts,-157.7,-144432.1,-127.5,,,,bb4a6dc,port section on clock tree 8's database: port register spread -55.4/+51.7 to -29.1/+21.9 ps at SS and -40.2/+42.5 to -34.3/+23.6 at FF
 rtm_top_route_4,rtm_top,route,,,,,161,,5fc8099,global route 9 to detailed route in 11 iterations (2 h 47 min on 12 threads): 88567 to 161 violations; 5.30 m of wire
 rtm_top_eco_1,rtm_top,eco,-255.4,-599645.7,-242.4,,,,5fc8099,ECO repairs on detailed route 4: setup -463.2 to -255.4 ps, hold -334.5 to -242.4 ps with 9123 hold buffers; incremental global route of 33436 nets had not finished when recorded
+rtm_top_cts_9,rtm_top,cts,-129.1,-104117.3,-10.1,,,182936,958a7bf,placement 17: 14 wide clock gates cloned into 105 copies; skew 203.6 ps at SS; port spread -25.3/+22.5 ps SS and -34.1/+33.2 ps FF
+rtm_top_grt_10,rtm_top,grt,-352.8,-301105.0,-312.7,216,,182936,958a7bf,clock tree 9: mean latency +37 ps over the tree stage but skew 204 to 375 ps on leaf clock nets routed on M1 to M3
+rtm_top_cts_10,rtm_top,cts,-151.2,-92649.6,-129.9,,,182209,958a7bf,current RTL (ea68ff7) from synthesis in build/: placement -38.2 ps ideal clocks; 107 gate copies; skew 214.0 ps at SS
+rtm_top_grt_11,rtm_top,grt,-546.0,-370220.4,-214.6,236,,182209,958a7bf,current RTL on clock tree 10: skew 381.8 ps; worst paths from a 47-register leaf below a south select gate copy (656 ps slew)
+rtm_top_cts_probe_3,rtm_top,cts,-129.3,-163656.5,-113.9,,,181998,958a7bf,copy with set_wire_rc -clock -layer M3: nearly the same tree (137 buffers against 140); estimate 144 ps later on average
+rtm_top_eco_2,rtm_top,eco,-255.4,-599645.7,-242.4,,,,958a7bf,ECO stage with the global route stage's congestion settings on detailed route 4: repairs as ECO 1; incremental route still in maze routing after 1 h 57 min

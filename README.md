@@ -43,7 +43,8 @@ global route its skew still grows from 204 to 375 ps and hold is
 on M1 to M3. These databases were built in a copy of the flow whose
 files differ from the commits named in comments only. The top of the
 current RTL (ea68ff7, with bb4a6dc and 958a7bf) was rebuilt from
-synthesis in `build/` to its tree (`rtm_top_cts_10`).
+synthesis in `build/` to global route (`rtm_top_cts_10`,
+`rtm_top_grt_11`), where it repeats that growth.
 A CI dry run (`.ci/run` on a clean clone with an empty HOME)
 passed on ea68ff7 (7 passed, 0 failed, 39 minutes).
 
@@ -139,18 +140,19 @@ Open, in order:
   4 threads); global route takes 61 to 72 minutes and detailed route
   2 h 47 min on 12 threads. The ECO stage's incremental global route
   is the next bottleneck.
-* Top timing. On the RTL of f96c04c and the wider floorplan, placement
-  17 misses setup by 56.3 ps with ideal clocks, and clock tree 8 by
-  154.3 ps at SS and hold by 128.1 ps at FF, on tile 4's image results
-  into the exit converters and save_out_ready into the save queue's
-  head (`rtm_top_cts_8`); ea68ff7 registers both. On detailed route 4
-  without the ECO stage, setup is -463.2 ps at SS and hold -334.5 ps at
-  FF on the extracted parasitics (estimates), on the south feeder's
-  column copies into tile 4's operands and the north role selects
-  (center_buffer[8] into cross_row[1]), both launched from the late
-  branches above. The SRAM read path's routed slack has not been read
-  on its own, so whether the fallback of the specification, Section
-  8.1, is needed is still open.
+* Top timing. On the current RTL (ea68ff7) placement misses setup by
+  38.2 ps with ideal clocks, on the SRAM read path, and tree 10 by
+  151.2 ps at SS and hold by 129.9 ps at FF, on clock gate enables and
+  scan shift paths (`rtm_top_cts_10`). At global route 11 setup is
+  -546.0 ps and hold -214.6 ps: the worst paths start at south role
+  select registers clocked up to 1,176 ps at SS, below a 47-register
+  leaf net of a gate copy (656 ps of slew), and cross three pairs'
+  links (`rtm_top_grt_11`). On detailed route 4 (clock tree 8, RTL of
+  f96c04c) without the ECO stage, setup was -463.2 ps at SS and hold
+  -334.5 ps at FF on the extracted parasitics (estimates). The SRAM
+  read path's routed slack has not been read on its own, so whether
+  the fallback of the specification, Section 8.1, is needed is still
+  open.
 * Port register skew. bb4a6dc feeds late groups of port registers from
   earlier taps and delays single early registers in the tree stage. On
   clock tree 9 the spread around the mean is -25.3 / +22.5 ps at SS and
@@ -198,13 +200,13 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile latency (routed netlist) | ≤ 16 cycles | 16 (bench on the final netlist) | sign-off `gatesim`, `rtm_tile_signoff_4` |
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +24.6 ps at SS, hold +6.2 ps at FF | `rtm_tile_signoff_4`, flow of 69eba5e |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on a rebuild from an empty build | `rtm_tile_signoff_4` |
-| Top setup WNS at SS, placed | ≥ −45 ps | −70.1 ps (estimate; −37.8 ps on the RTL before f96c04c, `rtm_top_place_15`) | `rtm_top_place_16`, 8b64915 |
-| Top setup WNS at SS, clock tree | ≥ 0 | −154.3 ps on the wider floorplan (estimate); −99.2 ps on the old one | `rtm_top_cts_8`, abd5954; `rtm_top_cts_7`, 8b64915 |
+| Top setup WNS at SS, placed | ≥ −45 ps | −38.2 ps on the current RTL (estimate; −56.3 ps on placement 17, RTL of f96c04c) | `rtm_top_cts_10` (its placement), 958a7bf |
+| Top setup WNS at SS, clock tree | ≥ 0 | −129.1 ps with cloned clock gates on placement 17, −151.2 ps on the current RTL (estimates); −154.3 ps on tree 8 | `rtm_top_cts_9`, `rtm_top_cts_10`, 958a7bf; `rtm_top_cts_8` |
 | Top setup and hold, routed | ≥ 0 at every corner | −463.2 ps at SS, −334.5 ps at FF on detailed route 4 without the ECO stage; −255.4 / −242.4 ps after the ECO stage's repairs, before its route (estimates) | `rtm_top_signoff_route_4`, `rtm_top_eco_1`, 5fc8099 |
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
-| Hold at FF, top | ≥ 0 | −128.1 ps with the tree, 11,935 hold buffers (estimate); −77.4 ps on the old floorplan | `rtm_top_cts_8`; `rtm_top_cts_7` |
+| Hold at FF, top | ≥ 0 | −10.1 ps with the tree, 9,945 hold buffers (estimate, placement 17); −129.9 ps on the current RTL; −312.7 and −214.6 ps at global route 10 and 11 | `rtm_top_cts_9`, `rtm_top_cts_10`, `rtm_top_grt_10`, `rtm_top_grt_11`, 958a7bf |
 | Scan shift simulation | every chain shifts | top 9 of 9 chains, 50,992 flops (placed); tile 4 of 4 (routed) | `rtm_top_scan_shift_1`, abd5954 |
-| Global route overflow, top | 0 | 229 after clock tree 8 (`rtm_top_grt_9`, 192dd23); 105 on placement 17 without a tree (296 with the old floorplan on the same netlist, placed-tile views); 361 after the tree on the old floorplan | `rtm_top_grt_probe_5`, `rtm_top_grt_probe_4`; `rtm_top_grt_8`, 550e38a |
+| Global route overflow, top | 0 | 216 after clock tree 9, 236 on the current RTL (`rtm_top_grt_10`, `rtm_top_grt_11`, 958a7bf); 229 after clock tree 8 (`rtm_top_grt_9`); 105 on placement 17 without a tree | `rtm_top_grt_probe_5`, `rtm_top_grt_probe_4` |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
 | SLVT share | < 25% at each level | tile 1.5%, top 9.02% routed | `rtm_tile_signoff_3`, `make check-targets LEVEL=top` on `rtm_top_signoff_route_3` |
 | Tile port register skew | ≤ 30 ps at SS | 11.6 ps (sign-off's figure); 16.5 ps by `make check-targets LEVEL=tile` | `rtm_tile_signoff_4`; `rtm_tile_signoff_3` |
