@@ -130,9 +130,16 @@ Open, in order:
   congested middle, where the tree stage estimated them on M5 with
   their Steiner length. The worst leaf net has 26 registers within
   91 um and about 315 um of guides on M1 to M3, 247 ps at FF to its
-  last register. A tree estimated with M3's resistance is being built
-  in a copy of the flow (`rtm_top_cts_probe_3`). This, not the logic,
-  still sets the top's timing.
+  last register. The current RTL's global route 11 shows the same: a
+  copy of the south select gate ends on one buffer driving 47
+  registers over a wire with 656 ps of slew (`rtm_top_grt_11`). A
+  tree estimated with M3's resistance came out nearly the same tree,
+  only 144 ps later in the estimate (`rtm_top_cts_probe_3`); its global
+  route had not ended when these records were written. Below the gate
+  copies the tree builder clusters registers by its buffer's load
+  limit; a tree with clusters of at most 10 registers within 30 um was
+  started on placement 17 (`rtm_top_cts_probe_4`). This, not the
+  logic, still sets the top's timing.
 * Top flow time. Every round but the last two started on a new
   machine with an empty build. The tile takes 76 minutes to its GDS.
   The top of the current RTL took 1 h 39 min from the tile's views to
