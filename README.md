@@ -46,7 +46,9 @@ current RTL (ea68ff7, with bb4a6dc and 958a7bf) was rebuilt from
 synthesis in `build/` to global route (`rtm_top_cts_10`,
 `rtm_top_grt_11`), where it repeats that growth.
 A CI dry run (`.ci/run` on a clean clone with an empty HOME)
-passed on ea68ff7 (7 passed, 0 failed, 39 minutes).
+passed on e9d433e, whose code is that of 958a7bf, the last commit
+that changes code (7 passed, 0 failed, 43 minutes); the commits after
+it are records and documents.
 
 Closed:
 
