@@ -23,6 +23,15 @@ clusters of size 10 and diameter 30 um on the gate copies' nets too
 cap" (CTS-0090) for them. The register tree of clk took 112 buffers
 against 140 on clock tree 9.
 
-The stage had not passed its tree step's later rounds when this
-record was written, so no timing figure is given, and its global
-route has not run.
+Summed over the tree builder's CTS-0099, CTS-0100 and CTS-0018 lines
+of all clock nets, the tree took 2,765 buffers, 1,378 of them leaf
+buffers, against 3,025 and 1,596 on clock tree 9: fewer leaf buffers,
+not more, which was not expected and has not been read net by net.
+
+The tree step read setup -1,401.5 ps at SS and hold -178.9 ps at FF
+(clock tree 9: -1,396.3 and -166.5 ps), both before the enable nets of
+the gate copies are buffered. The stage had not passed its later
+steps when this record was written, so no other figure is given, and
+its global route has not run. The same copy of the flow was also
+started on the current RTL's placement (that of rtm_top_cts_10), with
+no figure yet.
