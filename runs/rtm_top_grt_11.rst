@@ -60,3 +60,16 @@ detours in the role selects' area make these leaf nets long; the
 tree stage's estimate does not show them. A tree with sink clusters
 of at most 10 registers and 30 um is being built in a copy of the
 flow on placement 17 (rtm_top_cts_probe_4).
+
+4. Clock net guides
+-------------------
+
+A script read the guides of every clock net in 5_1_grt.odb and summed
+the long sides of their boxes per layer, a rough measure of the routed
+length that counts a via stack's boxes too. Of 3,756 clock nets, 123
+have 150 um or more of guides; 39 of those have 20 pins or more, and
+33 lie over 80% on M1 to M3. The longest leaf net below a gate copy is
+clknet_3_2_0_u_select_south/select_clk_r1: 48 pins within 83 um
+(width plus height) and 380 um of guides, 250 um of them on M1 to M3.
+The register tree's clknet_3_2_1_clk_regs has 45 pins within 109 um
+and 450 um of guides, mostly on M4 and M5.
