@@ -72,4 +72,4 @@ have 150 um or more of guides; 39 of those have 20 pins or more, and
 clknet_3_2_0_u_select_south/select_clk_r1: 48 pins within 83 um
 (width plus height) and 380 um of guides, 250 um of them on M1 to M3.
 The register tree's clknet_3_2_1_clk_regs has 45 pins within 109 um
-and 450 um of guides, mostly on M4 and M5.
+and 450 um of guides, 373 um of them on M4 and above.
