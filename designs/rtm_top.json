@@ -71,11 +71,11 @@
       "+test=workload",
       "+test=fwd_rebuild",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=2 +repeats=2",
       "+test=starve",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_reset_sweep",
       "+test=small",
       "+test=save_stall",
       "+test=queue",

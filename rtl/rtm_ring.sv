@@ -289,13 +289,17 @@ module rtm_ring (
   // Done events and status
   // ------------------------------------------------------------------
 
-  // The last-seen value follows the toggle in every cycle, and the
-  // detector is off while either domain is in reset.
+  // The detector is off while either domain is in reset. The last-seen
+  // value holds in a ring reset alone, because the core keeps its toggle
+  // then, so an event that lands in it is counted at the release and only
+  // then acknowledged.
   assign done_event = ~ring_reset & ~core_reset_ring & (done_toggle_ring ^ done_seen);
 
   // last-seen toggle and reset handshake
   always_ff @(posedge ring_clk) begin
-    done_seen <= done_toggle_ring;
+    if (~ring_reset | core_reset_ring) begin
+      done_seen <= done_toggle_ring;
+    end
     done_off_q <= ring_reset | core_reset_ring;
     core_reset_ring_q <= core_reset_ring;
   end

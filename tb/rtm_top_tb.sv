@@ -28,7 +28,7 @@ module rtm_top_tb;
 
   localparam int MAX_WORDS   = 16384;
   localparam int MAX_PASSES  = 16;
-  localparam int MAX_JOBS    = 16;
+  localparam int MAX_JOBS    = 48;
   localparam int PLANE_WORDS = 768;
   localparam int PLANE_BEATS = 304;
   localparam int NO_LIMIT    = 32'h7fff_ffff;
@@ -65,6 +65,15 @@ module rtm_top_tb;
   localparam int RING_TIMEOUT = 600;
 
   localparam real SLOW_PERIOD_NS = 400.0;
+
+  // ring reset sweep
+  localparam int  SWEEP_FIRST          = -40;
+  localparam int  SWEEP_LAST           = 40;
+  localparam int  SWEEP_STEP           = 2;
+  localparam int  SWEEP_LEAD           = 96;
+  localparam int  SWEEP_HOLD           = 8;
+  localparam int  SWEEP_WINDOW         = 30;
+  localparam real SWEEP_RING_PERIOD_NS = 9.892;
 
   localparam logic [511:0] JUNK = {16{32'hDEAD_BEEF}};
 
@@ -155,6 +164,7 @@ module rtm_top_tb;
   int     seed = 1;
   real    period_ns = 0.909;
   real    clk_period_ns = 0.909;
+  real    ring_period_ns = 10.0;
   longint cycle = 0;
   longint watchdog_cycle = 200000;
   int     errors = 0;
@@ -184,6 +194,7 @@ module rtm_top_tb;
   realtime job_start_time [MAX_JOBS];
   bit      job_save_done  [MAX_JOBS];
   realtime job_save_time  [MAX_JOBS];
+  realtime job_out_time   [MAX_JOBS];
   int      job_first      [STREAMS][MAX_JOBS];
   int      job_end        [STREAMS][MAX_JOBS];
   int      jobs_started = 0;
@@ -272,9 +283,9 @@ module rtm_top_tb;
     #3.3;
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(ring_period_ns / 2.0);
     end
   end
 
@@ -433,6 +444,45 @@ module rtm_top_tb;
     end
     $display("scenario %s: %0d passes, %0d result words", name, pass_count, total[WF_OUT]);
   endtask
+
+  function automatic void clear_word(int s, int index);
+    case (s)
+      WF_IN:      wf_in_mem[index] = '0;
+      AUX_IN:     aux_in_mem[index] = '0;
+      IMG_IN:     img_in_mem[index] = '0;
+      RESTORE_IN: restore_in_mem[index] = '0;
+      WF_OUT:     wf_out_mem[index] = '0;
+      IMG_OUT:    img_out_mem[index] = '0;
+      SAVE_OUT:   save_out_mem[index] = '0;
+      default:    ;
+    endcase
+  endfunction
+
+  // Zero fields, previous values and strips give zero results, so a
+  // pass of this kind needs no vector files.
+  function automatic int add_zero_pass(int kind, int planes);
+    int p;
+    p = pass_count;
+    if (p >= MAX_PASSES)
+      fatal($sformatf("scenario %s leaves no room for another pass", scenario));
+    pass_count++;
+    pass_type[p] = kind;
+    pass_planes[p] = planes;
+    pass_wf_scale[p] = 0;
+    pass_img_scale[p] = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      int first;
+      int length;
+      first = pass_base[s][p - 1] + segment_length(s, pass_type[p - 1], pass_planes[p - 1]);
+      length = segment_length(s, kind, planes);
+      if (first + length > MAX_WORDS)
+        fatal($sformatf("%s has no room for %0d more words", stream_name(s), length));
+      pass_base[s][p] = first;
+      for (int i = first; i < first + length; i++)
+        clear_word(s, i);
+    end
+    return p;
+  endfunction
 
   // ------------------------------------------------------------------
   // Run plan
@@ -691,6 +741,8 @@ module rtm_top_tb;
         job_save_done[j] = 1'b1;
         job_save_time[j] = $realtime;
       end
+      if (s == WF_OUT)
+        job_out_time[j] = $realtime;
       update_completion();
     end
   endfunction
@@ -858,8 +910,9 @@ module rtm_top_tb;
     logic [31:0] count;
   } command_t;
 
-  command_t commands [$];
-  bit       agent_busy = 1'b0;
+  command_t    commands [$];
+  bit          agent_busy = 1'b0;
+  logic [31:0] read_value = '0;
 
   function automatic logic [31:0] ring_header(bit write, bit response, logic [3:0] register, logic [7:0] hop);
     return {write, response, 2'b00, register, hop, 16'h0000};
@@ -954,6 +1007,7 @@ module rtm_top_tb;
         end
         CMD_EXPECT: begin
           ring_read(command.header, data);
+          read_value = data;
           if ((data & command.mask) != command.data)
             fail($sformatf("register %0d reads %h, expected %h", command.header[27:24], data, command.data));
         end
@@ -1018,6 +1072,12 @@ module rtm_top_tb;
   task automatic expect_register(logic [3:0] register, logic [31:0] expected);
     post(CMD_EXPECT, ring_header(1'b0, 1'b0, register, 8'd0), expected, '1, 0);
     ring_wait();
+  endtask
+
+  task automatic read_register(logic [3:0] register, output logic [31:0] value);
+    post(CMD_EXPECT, ring_header(1'b0, 1'b0, register, 8'd0), 32'h0, 32'h0, 0);
+    ring_wait();
+    value = read_value;
   endtask
 
   // read until the masked value appears
@@ -1345,7 +1405,9 @@ module rtm_top_tb;
 
   // every source and sink stalls, pattern changing as the run goes
   task automatic run_random();
-    plan_scenario(1);
+    int repeats = 1;
+    void'($value$plusargs("repeats=%d", repeats));
+    plan_scenario(repeats);
     arm_watchdog();
     set_stream_patterns(MIXED);
     set_pattern(RING_IN, RANDOM, 60);
@@ -1472,6 +1534,114 @@ module rtm_top_tb;
     expect_register(REG_STATUS, DONE);
     expect_register(REG_DONE_COUNT, 32'h2);
     run_jobs(2, 2, 0);
+    finish_run(1'b0);
+  endtask
+
+  // One ring reset near the end of each pass, its fall stepped across
+  // the last wf_out word. The pass that ended after the fall must show
+  // its event. One that ended before it may show 0, as its event can be
+  // counted and then reset with the status, or 1, as it can land in the
+  // reset and be counted at release.
+  task automatic run_ring_reset_sweep();
+    int      p;
+    int      depth;
+    int      required;
+    int      missed;
+    string   missed_offsets;
+    realtime reference;
+
+    ring_period_ns = SWEEP_RING_PERIOD_NS;
+    p = add_zero_pass(REBUILD, 1);
+    for (int j = 0; j <= (SWEEP_LAST - SWEEP_FIRST) / SWEEP_STEP + 1; j++)
+      void'(add_job(p));
+    arm_watchdog();
+    power_up();
+
+    // distance from the reference word to the last word
+    start_job(0);
+    wait_position(WF_OUT, job_end[WF_OUT][0] - SWEEP_LEAD);
+    @(negedge clk);
+    reference = $realtime;
+    wait_done(1);
+    depth = int'($ceil((job_out_time[0] - reference) / clk_period_ns));
+    $display("last wf_out word %0d cycles after word %0d of the pass", depth,
+             job_end[WF_OUT][0] - job_first[WF_OUT][0] - SWEEP_LEAD - 1);
+    if (depth <= SWEEP_LAST)
+      fatal($sformatf("the reference word is only %0d cycles before the last, the sweep needs %0d",
+                      depth, SWEEP_LAST + 1));
+
+    required = 0;
+    missed = 0;
+    missed_offsets = "";
+    $display("offset  ns       DONE_COUNT  done");
+    for (int j = 1; j < job_count; j++) begin
+      int          sent;
+      int          offset;
+      int          previous;
+      bit          after;
+      string       note;
+      realtime     fall;
+      realtime     rise;
+      logic [31:0] count;
+      logic [31:0] status;
+
+      wait_idle();
+      start_job(j);
+      wait_position(WF_OUT, job_end[WF_OUT][j] - SWEEP_LEAD);
+      @(negedge clk);
+      repeat (depth - SWEEP_FIRST - (j - 1) * SWEEP_STEP) @(negedge clk);
+
+      // ring reset, with an IDENT read waiting at ring_in
+      ring_rst_n = 1'b0;
+      fall = $realtime;
+      done_offset = -j;
+      done_mark = 0;
+      error_expected = 1'b0;
+      ring_reset_seen = 1'b1;
+      sent = ring_words_sent;
+      post(CMD_SEND, ring_header(1'b0, 1'b0, REG_IDENT, 8'd0), $urandom(), '0, 1);
+      repeat (SWEEP_HOLD) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      rise = $realtime;
+      repeat (RELEASE_LIMIT) @(posedge ring_clk);
+      if (ring_words_sent == sent)
+        fail($sformatf("ring_in took no word in the %0d ring cycles after ring reset", RELEASE_LIMIT));
+      post(CMD_TAKE, ring_header(1'b0, 1'b1, REG_IDENT, 8'd0), IDENT_VALUE, '0, 0);
+      ring_wait();
+
+      // reads over the window after release
+      previous = 0;
+      while ($realtime - rise < SWEEP_WINDOW * ring_period_ns) begin
+        read_register(REG_DONE_COUNT, count);
+        read_register(REG_STATUS, status);
+        if (int'(count) < previous)
+          fail($sformatf("DONE_COUNT fell from %0d to %0d after ring reset", previous, count));
+        previous = int'(count);
+      end
+
+      // last reads
+      if (jobs_completed <= j)
+        fatal($sformatf("pass %0d has not sent its last wf_out word", j));
+      after = job_out_time[j] > fall;
+      offset = int'($ceil((job_out_time[j] - fall) / clk_period_ns));
+      note = "";
+      if (after) begin
+        required++;
+        if (count != 1 || !status[2]) begin
+          missed++;
+          missed_offsets = {missed_offsets, $sformatf(" %0d", offset)};
+          note = "  event lost";
+        end
+      end else if (status[2] != (count != 0)) begin
+        fail($sformatf("offset %0d: done flag %b with DONE_COUNT %0d", offset, status[2], count));
+      end
+      $display("%6d  %7.3f  %10d  %4d%s", offset, job_out_time[j] - fall, count, status[2], note);
+    end
+
+    if (missed > 0)
+      fail($sformatf("%0d of %0d passes that ended after ring_rst_n fell lost their done event (offsets%s)",
+                     missed, required, missed_offsets));
     finish_run(1'b0);
   endtask
 
@@ -1612,7 +1782,7 @@ module rtm_top_tb;
     case (test)
       "fwd_rebuild", "core_reset", "ring_reset":             return "fwd_rebuild";
       "small", "save_stall":                                 return "small";
-      "converters":                                          return "converters";
+      "converters", "ring_reset_sweep":                      return "converters";
       "random": begin
         if (seed % 3 == 1)
           return "fwd_rebuild";
@@ -1651,17 +1821,18 @@ module rtm_top_tb;
     load_scenario(scenario);
 
     case (test_name)
-      "workload":    run_workload();
-      "fwd_rebuild": run_fwd_rebuild();
-      "random":      run_random();
-      "starve":      run_starve();
-      "core_reset":  run_core_reset();
-      "ring_reset":  run_ring_reset();
-      "small":       run_small();
-      "save_stall":  run_save_stall();
-      "queue":       run_queue();
-      "converters":  run_converters();
-      default:       fatal($sformatf("unknown test %s", test_name));
+      "workload":         run_workload();
+      "fwd_rebuild":      run_fwd_rebuild();
+      "random":           run_random();
+      "starve":           run_starve();
+      "core_reset":       run_core_reset();
+      "ring_reset":       run_ring_reset();
+      "ring_reset_sweep": run_ring_reset_sweep();
+      "small":            run_small();
+      "save_stall":       run_save_stall();
+      "queue":            run_queue();
+      "converters":       run_converters();
+      default:            fatal($sformatf("unknown test %s", test_name));
     endcase
   end
 
