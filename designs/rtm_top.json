@@ -12,6 +12,7 @@
     "rtl/rtm_fixed_to_f32.sv",
     "rtl/rtm_ring.sv",
     "rtl/rtm_strip_stage.sv",
+    "rtl/rtm_restore_port.sv",
     "rtl/tile_delay.sv",
     "rtl/tile_multiply.sv",
     "rtl/tile_round_sat.sv",

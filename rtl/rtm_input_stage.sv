@@ -89,6 +89,7 @@ module rtm_input_stage (
   rtm_skid #(.WIDTH(256)) u_wf_skid (
     .clk       (clk),
     .reset     (core_reset),
+    .in_open   (1'b1),
     .in_valid  (wf_in_valid & wf_in_allow),
     .in_ready  (wf_skid_ready),
     .in_data   (wf_in_data),
@@ -108,6 +109,7 @@ module rtm_input_stage (
   rtm_skid #(.WIDTH(512)) u_aux_skid (
     .clk       (clk),
     .reset     (core_reset),
+    .in_open   (1'b1),
     .in_valid  (aux_in_valid),
     .in_ready  (aux_in_ready),
     .in_data   (aux_in_data),
@@ -120,6 +122,7 @@ module rtm_input_stage (
   rtm_skid #(.WIDTH(512)) u_img_skid (
     .clk       (clk),
     .reset     (core_reset),
+    .in_open   (1'b1),
     .in_valid  (img_in_valid),
     .in_ready  (img_in_ready),
     .in_data   (img_in_data),

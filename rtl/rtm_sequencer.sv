@@ -74,6 +74,7 @@ module rtm_sequencer (
   input  logic         restore_accept,
   output logic         restore_open,
   output logic         restore_closing,
+  output logic         restore_closing_next,
 
   // output stage events, registered there
   input  logic [1:0]   save_push_count,
@@ -531,10 +532,12 @@ module rtm_sequencer (
     end
   end
 
-  // The strip stage closes the port itself when the last beat is taken,
-  // so the port's valid stays off the path to the sequencer.
+  // The port closes itself when the last beat is taken, so the port's
+  // valid stays off the path to the sequencer. Its takes arrive here a
+  // cycle late, so it also gets the flag of the beat after the next.
   assign restore_open = restore_active;
   assign restore_closing = restore_last;
+  assign restore_closing_next = restore_final & (restore_counted ? (restore_beat == 9'd301) : (restore_beat == 9'd302));
 
   // ------------------------------------------------------------------
   // Write pointer

@@ -8,6 +8,7 @@ module rtm_skid #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             in_open,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -41,6 +42,7 @@ module rtm_skid #(
   assign spare_load = take & ~head_free;
   assign spare_valid_next = spare_load | (spare_valid & ~head_free);
 
+  // in_open low shuts the input from the next cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -50,7 +52,7 @@ module rtm_skid #(
     else begin
       head_valid <= ~head_free | spare_valid | take;
       spare_valid <= spare_valid_next;
-      ready_q <= ~spare_valid_next;
+      ready_q <= in_open & ~spare_valid_next;
     end
   end
 

@@ -16,8 +16,6 @@ module rtm_strip_stage (
   output logic [127:0] save_out_data,
   output logic         save_sent,
 
-  input  logic         restore_open,
-  input  logic         restore_closing,
   input  logic         restore_in_valid,
   output logic         restore_in_ready,
   input  logic [127:0] restore_in_data,
@@ -53,7 +51,6 @@ module rtm_strip_stage (
   logic [2:0]   pending;
 
   logic         first_push;
-  logic         first_open;
   logic [127:0] first_data;
   logic [1:0]   first_bank;
   logic [1:0]   second_bank;
@@ -102,7 +99,6 @@ module rtm_strip_stage (
   // incoming beats
   assign restore_take = restore_in_valid & restore_ready_q;
   assign first_push = save_push0 | restore_take;
-  assign first_open = save_push0 | restore_ready_q;
   assign first_data = restore_take ? restore_in_data : save_beat0;
   assign first_bank = write_beat[1:0];
   assign second_bank = write_beat_plus1[1:0];
@@ -182,13 +178,9 @@ module rtm_strip_stage (
 
     // The buffers are separate registers, not arrays, because Yosys fails
     // on a memory written from several clocks.
-    //
-    // The gate opens whenever the restore port is ready, because
-    // restore_in_valid must not reach the enable, whose check at the gate
-    // comes ahead of the registers. A buffer that takes no beat holds.
     rtm_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((first_open & (first_bank == 2'(bank))) | load_second[bank]),
+      .enable    (load_first[bank] | load_second[bank]),
       .reset     (reset),
       .scan_en   (scan_en),
       .gated_clk (buffer_clk)
@@ -213,11 +205,13 @@ module rtm_strip_stage (
   end
 
   // ------------------------------------------------------------------
-  // Restore port
+  // Restore input
   // ------------------------------------------------------------------
 
-  // The buffer of the next beat is judged as it stands now. This may
-  // cost a cycle of ready but can never overfill the buffer.
+  // The port at the west edge takes only the beats of started rebuilds,
+  // so this ready follows the room alone. The buffer of the next beat is
+  // judged as it stands now. This may cost a cycle of ready but can never
+  // overfill the buffer.
   assign restore_room = restore_take ? (staged < 11'd1023) : (staged < 11'd1024);
   assign restore_next_bank = restore_take ? second_bank : first_bank;
 
@@ -227,8 +221,7 @@ module rtm_strip_stage (
       restore_staged <= 1'b0;
     end
     else begin
-      restore_ready_q <= restore_open & ~(restore_take & restore_closing)
-                       & restore_room & ~buffer_valid[restore_next_bank];
+      restore_ready_q <= restore_room & ~buffer_valid[restore_next_bank];
       restore_staged <= |(bank_write & buffer_restore);
     end
   end
@@ -284,6 +277,7 @@ module rtm_strip_stage (
   ) u_save_skid (
     .clk       (clk),
     .reset     (reset),
+    .in_open   (1'b1),
     .in_valid  (save_head_valid),
     .in_ready  (save_head_ready),
     .in_data   (save_head_data),

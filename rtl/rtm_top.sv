@@ -172,6 +172,13 @@ module rtm_top (
   logic          restore_accept;
   logic          restore_open;
   logic          restore_closing;
+  logic          restore_closing_next;
+  logic          restore_port_valid;
+  logic          restore_port_ready;
+  logic [127:0]  restore_port_data;
+  logic          restore_staging_valid;
+  logic          restore_staging_ready;
+  logic [127:0]  restore_staging_data;
   logic [1:0]    save_push_count;
   logic          save_push_last;
   logic          save_push_slot;
@@ -234,6 +241,7 @@ module rtm_top (
     .restore_accept       (restore_accept),
     .restore_open         (restore_open),
     .restore_closing      (restore_closing),
+    .restore_closing_next (restore_closing_next),
     .save_push_count      (save_push_count),
     .save_push_last       (save_push_last),
     .save_push_slot       (save_push_slot),
@@ -734,7 +742,38 @@ module rtm_top (
   // Boundary staging
   // ------------------------------------------------------------------
 
-  assign restore_accept = restore_in_valid & restore_in_ready;
+  // Restore enters on the west edge and crosses the die to the strip
+  // staging through a second skid.
+  rtm_restore_port u_restore_port (
+    .clk                  (clk),
+    .reset                (core_reset),
+    .scan_en              (scan_en),
+    .restore_open         (restore_open),
+    .restore_closing      (restore_closing),
+    .restore_closing_next (restore_closing_next),
+    .restore_accept       (restore_accept),
+    .restore_in_valid     (restore_in_valid),
+    .restore_in_ready     (restore_in_ready),
+    .restore_in_data      (restore_in_data),
+    .out_valid            (restore_port_valid),
+    .out_ready            (restore_port_ready),
+    .out_data             (restore_port_data)
+  );
+
+  rtm_skid #(
+    .WIDTH (128)
+  ) u_restore_skid (
+    .clk       (clk),
+    .reset     (core_reset),
+    .in_open   (1'b1),
+    .in_valid  (restore_port_valid),
+    .in_ready  (restore_port_ready),
+    .in_data   (restore_port_data),
+    .out_valid (restore_staging_valid),
+    .out_ready (restore_staging_ready),
+    .out_data  (restore_staging_data),
+    .scan_en   (scan_en)
+  );
 
   rtm_strip_stage u_strip (
     .clk              (clk),
@@ -748,11 +787,9 @@ module rtm_top (
     .save_out_ready   (save_out_ready),
     .save_out_data    (save_out_data),
     .save_sent        (save_sent),
-    .restore_open     (restore_open),
-    .restore_closing  (restore_closing),
-    .restore_in_valid (restore_in_valid),
-    .restore_in_ready (restore_in_ready),
-    .restore_in_data  (restore_in_data),
+    .restore_in_valid (restore_staging_valid),
+    .restore_in_ready (restore_staging_ready),
+    .restore_in_data  (restore_staging_data),
     .restore_staged   (restore_staged),
     .pop_request      (pop_request),
     .pop_count        (pop_count),

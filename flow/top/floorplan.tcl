@@ -173,9 +173,8 @@ foreach inst [$block getInsts] {
 # Pins
 # ------------------------------------------------------------------
 
-# Streams face the input and output stages beside the SRAM band.
-# Restore enters on the east edge, beside the strip SRAMs that it
-# fills. Each tile's chain ends at the tile, so its scan pins sit on
+# Streams enter on the west edge and leave on the east edge, beside the
+# SRAM band. Each tile's chain ends at the tile, so its scan pins sit on
 # the edge beside it. Ring, clocks, resets and the rest of scan share
 # the north edge.
 proc port_names {patterns} {
@@ -186,9 +185,9 @@ set band_low  [expr {int($sram_y)}]
 set band_high [expr {int($sram_y + $sram_band)}]
 
 set_io_pin_constraint -region left:$band_low-$band_high \
-  -pin_names [port_names {wf_in_* aux_in_* img_in_*}]
+  -pin_names [port_names {wf_in_* aux_in_* img_in_* restore_in_*}]
 set_io_pin_constraint -region right:$band_low-$band_high \
-  -pin_names [port_names {wf_out_* img_out_* save_out_* restore_in_*}]
+  -pin_names [port_names {wf_out_* img_out_* save_out_*}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set low  [expr {int($tiles_x + ($lane % 4) * ($tile_width + $tile_gap))}]
   set high [expr {int($low + $tile_width)}]
