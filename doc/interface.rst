@@ -18,44 +18,46 @@ and order are given in Section 3 of the specification.
 
 The following table lists the ports of ``rtm_top``.
 
-======================  ====  =======  =====  =============  ==========================
-Port                    Dir   Bits     Edge   Budget (func)  Function
-======================  ====  =======  =====  =============  ==========================
-``clk``                 in    1        N                     core clock, 0.909 ns
-``rst_n``               in    1        N                     core reset, active low
-``ring_clk``            in    1        N                     ring clock, 10 ns
-``ring_rst_n``          in    1        N                     ring reset, active low
-``wf_in_valid``         in    1        W      410 ps         wavefield P(t)
-``wf_in_ready``         out   1        W      410 ps
-``wf_in_data``          in    256      W      410 ps
-``aux_in_valid``        in    1        W      410 ps         previous value, velocity,
-``aux_in_ready``        out   1        W      410 ps         taper
-``aux_in_data``         in    512      W      410 ps
-``img_in_valid``        in    1        W      410 ps         image and source
-``img_in_ready``        out   1        W      410 ps         (receiver pass)
-``img_in_data``         in    512      W      410 ps
-``restore_in_valid``    in    1        W      455 ps         edge strip
-``restore_in_ready``    out   1        W      455 ps         (rebuild pass)
-``restore_in_data``     in    128      W      455 ps
-``wf_out_valid``        out   1        E      410 ps         result P(t+1)
-``wf_out_ready``        in    1        E      410 ps
-``wf_out_data``         out   256      E      410 ps
-``img_out_valid``       out   1        E      410 ps         image (receiver pass)
-``img_out_ready``       in    1        E      410 ps
-``img_out_data``        out   256      E      410 ps
-``save_out_valid``      out   1        E      455 ps         edge strip
-``save_out_ready``      in    1        E      455 ps         (forward pass)
-``save_out_data``       out   128      E      455 ps
-``ring_in_valid``       in    1        N      4 ns           configuration ring
-``ring_in_ready``       out   1        N      4 ns           (``ring_clk``)
-``ring_in_data``        in    32       N      4 ns
-``ring_out_valid``      out   1        N      4 ns
-``ring_out_ready``      in    1        N      4 ns
-``ring_out_data``       out   32       N      4 ns
-``scan_en``             in    1        N                     scan shift enable
-``scan_in``             in    9        N                     chains 0–7 ``clk``, 8 ``ring_clk``
-``scan_out``            out   9        N
-======================  ====  =======  =====  =============  ==========================
+====================  ====  ====  =====================  =============  ==========================
+Port                  Dir   Bits  Edge                   Budget (func)  Function
+====================  ====  ====  =====================  =============  ==========================
+``clk``               in    1     N                                     core clock, 0.909 ns
+``rst_n``             in    1     N                                     core reset, active low
+``ring_clk``          in    1     N                                     ring clock, 10 ns
+``ring_rst_n``        in    1     N                                     ring reset, active low
+``wf_in_valid``       in    1     W                      410 ps         wavefield P(t)
+``wf_in_ready``       out   1     W                      410 ps
+``wf_in_data``        in    256   W                      410 ps
+``aux_in_valid``      in    1     W                      410 ps         previous value, velocity,
+``aux_in_ready``      out   1     W                      410 ps         taper
+``aux_in_data``       in    512   W                      410 ps
+``img_in_valid``      in    1     W                      410 ps         image and source
+``img_in_ready``      out   1     W                      410 ps         (receiver pass)
+``img_in_data``       in    512   W                      410 ps
+``restore_in_valid``  in    1     W                      455 ps         edge strip
+``restore_in_ready``  out   1     W                      455 ps         (rebuild pass)
+``restore_in_data``   in    128   W                      455 ps
+``wf_out_valid``      out   1     E                      410 ps         result P(t+1)
+``wf_out_ready``      in    1     E                      410 ps
+``wf_out_data``       out   256   E                      410 ps
+``img_out_valid``     out   1     E                      410 ps         image (receiver pass)
+``img_out_ready``     in    1     E                      410 ps
+``img_out_data``      out   256   E                      410 ps
+``save_out_valid``    out   1     E                      455 ps         edge strip
+``save_out_ready``    in    1     E                      455 ps         (forward pass)
+``save_out_data``     out   128   E                      455 ps
+``ring_in_valid``     in    1     N                      4 ns           configuration ring
+``ring_in_ready``     out   1     N                      4 ns           (``ring_clk``)
+``ring_in_data``      in    32    N                      4 ns
+``ring_out_valid``    out   1     N                      4 ns
+``ring_out_ready``    in    1     N                      4 ns
+``ring_out_data``     out   32    N                      4 ns
+``scan_en``           in    1     N                                     scan shift enable
+``scan_in``           in    9     N (chains 0–3 and 8),                 chains 0–7 ``clk``, 8 ``ring_clk``
+                                  S (chains 4–7)
+``scan_out``          out   9     N (chains 0–3 and 8),
+                                  S (chains 4–7)
+====================  ====  ====  =====================  =============  ==========================
 
 2. Tile ports
 =============
@@ -109,48 +111,56 @@ The ring registers are given in Section 6.2 of the specification.
 The following table gives the outcome wherever two requests can meet on
 one address or resource.
 
-==========================================  ===============================================
-Case                                        Outcome
-==========================================  ===============================================
-write and read of one plane SRAM            never in one cycle: the write waits one cycle
-                                            for every cycle in which the SRAM is read or
-                                            holds a read
-read of a word not yet written              never: issue of row g waits for the row group
-                                            of the newest plane that it needs
-write into a buffer still being read        never: the write waits until the old
-                                            occupant's word has been read for the last time
-two staging writes to one bank              never: beats b and b + 1 go to different banks
-staging read and write of one bank          the read goes first, the write waits one cycle
-ring write during a pass                    changes the ring registers only; the running
-                                            and queued passes keep their copies
-ring read of STATUS during a done event     the order is free: the read returns the value
-                                            before or after the event
-start with N = 0 or pass type 3             refused, error flag set, nothing else changes
-start with image shift outside 0..63        refused, error flag set
-start while one pass runs                   the pass is queued and follows without a gap
-start while two passes are outstanding      refused, error flag set, both passes unchanged
-start before the core has seen the last     refused, error flag set (allow 4 ring cycles
-start                                       between starts)
-start while the core is in reset            refused, error flag set
-core reset during a pass                    both passes abort, error flag set, busy clears,
-                                            no done event, every core ready and valid low
-                                            from the fourth rising edge of ``clk`` after
-                                            ``rst_n`` falls until the reset ends
-ring reset during a pass                    registers and status reset, passes finish,
-                                            their done events set done
-transfer in the first cycle after a reset   accepted: ``aux_in_ready`` and
-                                            ``img_in_ready`` rise in the first cycle after
-                                            the reset synchroniser releases, and
-                                            ``wf_in_ready`` and ``restore_in_ready`` once
-                                            a pass that needs them is started
-wf_in beyond the passes started             not accepted: wf_in_ready is low until the
-                                            next start
-aux_in or img_in beyond the passes started  accepted while the input skid (two words) and
-                                            the issue register (one word) have room,
-                                            used by the next pass
-restore_in beyond the rebuilds started      not accepted
-two done events close together              reported one at a time, in pass order
-==========================================  ===============================================
+===============================================  ===============================================
+Case                                             Outcome
+===============================================  ===============================================
+write and read of one plane SRAM                 never in one cycle: the write waits one cycle
+                                                 for every cycle in which the SRAM is read or
+                                                 holds a read
+read of a word not yet written                   never: issue of row g waits for the row group
+                                                 of the newest plane that it needs
+write into a buffer still being read             never: the write waits until the old
+                                                 occupant's word has been read for the last time
+two staging writes to one bank                   never: beats b and b + 1 go to different banks
+staging read and write of one bank               the read goes first, the write waits one cycle
+ring write during a pass                         changes the ring registers only; the running
+                                                 and queued passes keep their copies
+ring read of STATUS during a done event          the order is free: the read returns the value
+                                                 before or after the event
+W1C clear of done or error in its event cycle    the event wins: the flag stays set, and
+                                                 DONE_COUNT counts a done event
+start with N = 0 or pass type 3                  refused, error flag set, nothing else changes
+start with image shift outside 0..63             refused, error flag set
+start while one pass runs                        the pass is queued. It follows without a gap
+                                                 when it meets the conditions of Section 4.4 of
+                                                 the specification at word (11, 60) of the last
+                                                 plane. Otherwise it starts after the running
+                                                 pass drains, with four priming slots
+start while two passes are outstanding           refused, error flag set, both passes unchanged
+start before the core has seen the last start    refused, error flag set (allow 4 ring cycles
+                                                 between the data words of the two START
+                                                 writes)
+start while the core is in reset                 refused, error flag set
+core reset during a pass                         both passes abort, error flag set, busy clears,
+                                                 no done event, every core ready and valid low
+                                                 from the fourth rising edge of ``clk`` after
+                                                 ``rst_n`` falls until the reset ends
+ring reset during a pass                         registers and status reset, passes finish,
+                                                 their done events set done
+transfer in the first cycle after a reset        accepted: aux_in and img_in from the fourth
+                                                 rising edge of ``clk`` after ``rst_n`` rises,
+                                                 ring_in from the fourth rising edge of
+                                                 ``ring_clk`` after ``ring_rst_n`` rises, and
+                                                 wf_in and restore_in once a pass that needs
+                                                 them is started
+wf_in beyond the passes started                  not accepted: wf_in_ready is low until the
+                                                 next start
+aux_in or img_in beyond the passes started       accepted while the input skid (two words) and
+                                                 the issue register (one word) have room,
+                                                 used by the next pass
+restore_in beyond the rebuilds started           not accepted
+two done events close together                   reported one at a time, in pass order
+===============================================  ===============================================
 
 5. Integration
 ==============

@@ -463,7 +463,8 @@ enable.
 
 The ring is a 32-bit valid/ready link through all twelve propagators of
 the accelerator at 100 MHz, on ``ring_clk``. A packet is two words, a
-header and a data word. The following table gives the header.
+header and a data word. The two words may be separated by idle cycles.
+The following table gives the header.
 
 =========  ============  ==================================================
 Bits       Field         Meaning
@@ -492,7 +493,8 @@ values apply after ``ring_rst_n``.
 =======  ==============  ======  =======  ===========================================
 Addr     Name            Access  Reset    Contents
 =======  ==============  ======  =======  ===========================================
-0x0      START           W       n/a      writing any value starts a pass
+0x0      START           W       n/a      writing any value starts a pass, and
+                                          reads return 0
 0x1      PASS_TYPE       R/W     0        [1:0] 0 forward, 1 rebuild, 2 receiver
 0x2      PLANES          R/W     1        [15:0] plane count N
 0x3      WF_SCALE        R/W     0        [5:0] wavefield fraction bits
@@ -523,13 +525,16 @@ passes unchanged, when any of the following holds:
 * 2·WF_SCALE − IMG_SCALE lies outside 0..63
 * two passes are outstanding (busy and queue full)
 * the previous start has not yet been seen by the core (a start written
-  within 4 ring cycles of the previous one may be refused)
+  within 4 ring cycles of the previous one, counted between the data
+  words of the two START writes, may be refused)
 * the core is in reset, or the ring domain has not yet seen the core
   idle since its own reset
 
 Busy reads 1 while a pass is outstanding, and also after a ring reset
-until the core has been seen idle. Queue full reads 1 while two passes
-are outstanding.
+until the core has been seen idle (a core in reset is not idle), at most
+8 ring cycles after the last done event of the core shows, or after
+``ring_rst_n`` rises when no pass is running. Queue full reads 1 while
+two passes are outstanding.
 
 6.4 Done
 --------
@@ -537,9 +542,11 @@ are outstanding.
 The core sends each done event as a toggle and waits until the ring
 domain has returned the toggle's new value before it sends the next. The
 ring domain sets the done flag, increments DONE_COUNT and decrements its
-count of outstanding passes on each event. The count never falls below
-zero, so the done events of passes started before a ring reset leave it
-at zero.
+count of outstanding passes on each event. A done event shows in STATUS
+and DONE_COUNT at most 8 ring cycles after the latest of its pass being
+done, the previous event showing and ``ring_rst_n`` rising. The count of
+outstanding passes never falls below zero, so the done events of passes
+started before a ring reset leave it at zero.
 
 6.5 Resets
 ----------
@@ -547,24 +554,29 @@ at zero.
 A core reset alone aborts the running and the queued pass, empties the
 pipeline, the skids, the queues and the staging, and drops pending done
 events. Every core port is not ready and not valid while the core is in
-reset. The ring domain sees the core reset through a synchroniser. It sets the
-error flag when it is itself out of reset, clears its count of
-outstanding passes and refuses every start until the core has left
-reset.
+reset. The ring domain sees the core reset through a synchroniser. It
+sets the error flag when a core reset begins while the ring domain is
+out of reset, so power-up and a core reset that begins during a ring
+reset leave it clear. It also clears its count of outstanding passes
+and refuses every start until the core has left reset.
 
 A ring reset alone returns the registers and status to their reset
 values and leaves the running and the queued pass to finish. Their done
-events still arrive and set the done flag, except that an event already
-crossing in the two core cycles before the core sees the ring reset is
-lost. ``ring_in_ready`` and
-``ring_out_valid`` are low while the ring domain is in reset.
+events still arrive and set the done flag, and every done event of a
+pass that finishes after ``ring_rst_n`` falls is counted in DONE_COUNT.
+``ring_in_ready`` and ``ring_out_valid`` are low while the ring domain
+is in reset.
 
 Neither reset creates a start or done event. Each toggle sender resets
 its toggle to 0 only after the receiving domain has shown, through a
-synchroniser, that it has disabled its event detector. Each receiver
-copies the synchronised toggle into its last-seen value while its own
-domain or the sending domain is in reset, so that it detects no event at
-release.
+synchroniser, that it has disabled its event detector. The start
+receiver in the core copies the synchronised toggle into its last-seen
+value in every cycle, so that it detects no event at the release of
+either reset. The done receiver in the ring domain copies it while the
+ring domain is out of reset or the core domain is in reset, and holds it
+in a ring reset alone. A done event that arrives during a ring reset is
+therefore counted at the release of the ring reset and only then
+acknowledged to the core.
 
 7. Floorplan
 ============
@@ -603,12 +615,14 @@ south strip   tile results of row S running east                      20 um
 
 Tiles in a row stand at most 10 um apart (4 × 110 + 3 × 10 = 470 um). The
 SRAM core is 10 × 33.25 + 5 × 12 = 393 um wide. The input stage (skids,
-write bus, image converters for entry) lies along the west edge beside
-the SRAM core. The output stage (restore and save, exit converters,
-output queues) and the four 256x128 SRAMs lie along the east edge. The
-sequencer sits in the middle of a feeder band, beside the SRAM core that
-it addresses. Top signals route on M2 to M7, and M8 and M9 carry power
-only.
+write bus, image converters for entry) and the registers of the restore
+port lie along the west edge beside the SRAM core. The output stage
+(save, exit converters, output queues), the strip staging and the four
+256x128 SRAMs lie along the east edge. Restore beats cross the die from
+the port registers to the strip staging through a second two-entry skid,
+which adds two cycles of latency between them. The sequencer sits in the middle of a
+feeder band, beside the SRAM core that it addresses. Top signals route
+on M2 to M7, and M8 and M9 carry power only.
 
 8. Clock, scan and power
 ========================
@@ -758,4 +772,11 @@ ea68ff7     image results registered ahead of the    rtm_top_cts_8, setup
             exit converters; the save stream leaves  -154.3 ps into the
             through a skid with a registered ready   converters, -144.7 ps
                                                      from save_out_ready
+8b8ca4e     the done receiver holds its last-seen    bench run
+            toggle in a ring reset alone             ring_reset_sweep, 6
+                                                     of 20 done events
+                                                     lost
+181cba8     restore port on the west edge, a second  requirement 7, the
+            skid to the strip staging                restore pins on the
+                                                     east edge
 ==========  =======================================  =====================
