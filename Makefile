@@ -206,7 +206,8 @@ ci-top-function:
 		--out build/signoff/ci_top_function -j 6
 
 # tile through placement with its checks, then the top's synthesis for
-# the early run, which needs the tile's views
+# the early run, which needs the tile's views, and the top's pins
+# against the port table of the interface document
 ci-flow: tile-ci
 	bash tests/test_check_floorplan.sh
 	bash tests/test_tile_ci.sh
@@ -215,6 +216,12 @@ ci-flow: tile-ci
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/rtm_top.toml --early $(TOP_BUILD)/1_synth.v \
 		--out build/signoff/ci_top_early
+	$(MAKE) --no-print-directory top-floorplan
+	DEF_ODB=$(TOP_BUILD)/2_floorplan.odb DEF_OUT=$(TOP_BUILD)/2_floorplan.def \
+		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/write_def.tcl > $(TOP_LOG)/2_floorplan_def.log 2>&1 || \
+		{ tail -30 $(TOP_LOG)/2_floorplan_def.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/2_floorplan.def \
+		--interface doc/interface.rst
 
 # ------------------------------------------------------------------
 # Own checks

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# check_floorplan.py    Placed tile against floorplan and scan targets
+# check_floorplan.py    Floorplan, pin edge and scan checks
 # ------------------------------------------------------------------
 
 import argparse
@@ -23,6 +23,7 @@ MAX_ROUTING_LAYER = "M6"
 SOUTH = re.compile(r"^(op_\w+|cfg_image_shift|advance|clk|rst_n|scan_en|scan_in)(\[\d+\])?$")
 NORTH = re.compile(r"^(res_\w+|scan_out)(\[\d+\])?$")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_")
+TOP_DESIGN = "rtm_top"
 
 
 class CheckError(Exception):
@@ -149,6 +150,8 @@ def def_statements(path):
     start = None
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
+            if line.lstrip().startswith("#"):
+                continue
             for word in line.split():
                 if start is None:
                     start = number
@@ -172,19 +175,21 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
-    design = {"die": None, "rows": [], "components": {}, "pins": {}, "nets": {}, "dbu": None}
+def read_def(path, skipped=SKIPPED_SECTIONS):
+    design = {"name": None, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {}, "dbu": None}
     section = None
     for number, words in def_statements(path):
         where = f"{path}:{number}"
         head = words[0] if words else ""
         if section is None:
-            if head in SKIPPED_SECTIONS or head in {"COMPONENTS", "PINS", "NETS"}:
+            if head in skipped or head in {"COMPONENTS", "PINS", "NETS"}:
                 section = head
             elif head == "END" and words[1:] == ["DESIGN"]:
                 break
             elif head not in HEADER_WORDS:
                 raise CheckError(f"{where}: unparsed line: {' '.join(words[:6])}")
+            elif head == "DESIGN":
+                design["name"] = words[1]
             elif head == "UNITS":
                 design["dbu"] = int(words[3])
             elif head == "DIEAREA":
@@ -199,7 +204,7 @@ def read_def(path):
                 raise CheckError(f"{where}: unexpected {' '.join(words)} in {section}")
             section = None
             continue
-        if section in SKIPPED_SECTIONS or head == section:
+        if section in skipped or head == section:
             continue
         if head != "-":
             raise CheckError(f"{where}: unparsed line in {section}: {' '.join(words[:6])}")
@@ -227,7 +232,7 @@ def read_component(design, words, where):
 
 def read_pin(design, words, where):
     name = unescape(words[1])
-    pin = {"net": None, "use": "SIGNAL", "layers": set(), "shapes": [], "location": None}
+    pin = {"net": None, "use": "SIGNAL", "direction": None, "layers": set(), "shapes": [], "location": None}
     index = 2
     while index < len(words):
         if words[index] != "+":
@@ -239,6 +244,8 @@ def read_pin(design, words, where):
         elif key in {"DIRECTION", "USE", "SPECIAL"}:
             if key == "USE":
                 pin["use"] = words[index + 2]
+            elif key == "DIRECTION":
+                pin["direction"] = words[index + 2]
             index += 2 if key == "SPECIAL" else 3
         elif key == "PORT":
             index += 2
@@ -278,6 +285,151 @@ def read_net(design, words, where):
         connections.append(("PIN", unescape(pin)) if owner == "PIN" else (owner, pin))
         index += 4
     design["nets"][name] = connections
+
+
+# ------------------------------------------------------------------
+# Interface port table
+# ------------------------------------------------------------------
+
+PORT_SECTION = "Top ports"
+EDGE_NAMES = {"N": "north", "S": "south", "E": "east", "W": "west"}
+DIRECTIONS = {"in": "INPUT", "out": "OUTPUT", "inout": "INOUT"}
+BORDER = re.compile(r"^=+( +=+)+ *$")
+
+
+def section_lines(path, title):
+    # Lines of the numbered section with this title, up to the next title.
+    with open(path, encoding="utf-8") as stream:
+        lines = stream.read().splitlines()
+
+    def is_title(index):
+        return (index + 1 < len(lines) and re.fullmatch(r"\d+\.\s+\S.*", lines[index].strip())
+                and re.fullmatch(r"=+", lines[index + 1].strip()))
+
+    starts = [index for index in range(len(lines)) if is_title(index)
+              and re.sub(r"^\d+\.\s+", "", lines[index].strip()) == title]
+    if len(starts) != 1:
+        raise CheckError(f"{path}: {len(starts)} sections titled '{title}', wanted 1")
+    first = starts[0] + 2
+    last = next((index for index in range(first, len(lines)) if is_title(index)), len(lines))
+    return [(number + 1, lines[number]) for number in range(first, last)]
+
+
+def table_columns(border):
+    return [(match.start(), match.end()) for match in re.finditer(r"=+", border)]
+
+
+def split_row(path, number, line, columns):
+    # A simple table cell may run past its border only in the last column.
+    for (_, end), (start, _) in zip(columns, columns[1:]):
+        if line[end:start].strip():
+            raise CheckError(f"{path}:{number}: unparsed row, text between columns: {line.strip()}")
+    cells = [line[start:next_start].strip() for (start, _), (next_start, _) in zip(columns, columns[1:])]
+    cells.append(line[columns[-1][0]:].strip())
+    return cells
+
+
+def first_table(path, lines):
+    borders = [index for index, (_, line) in enumerate(lines) if BORDER.match(line)]
+    if len(borders) < 3:
+        raise CheckError(f"{path}: no port table in section '{PORT_SECTION}'")
+    top, middle, bottom = borders[:3]
+    columns = table_columns(lines[top][1])
+    for index in (middle, bottom):
+        if table_columns(lines[index][1]) != columns:
+            raise CheckError(f"{path}:{lines[index][0]}: table border does not match the first")
+    header = [split_row(path, *lines[index], columns) for index in range(top + 1, middle)]
+    if len(header) != 1:
+        raise CheckError(f"{path}:{lines[top][0]}: port table header is not one line")
+    rows = []
+    for number, line in lines[middle + 1:bottom]:
+        if not line.strip():
+            continue
+        cells = split_row(path, number, line, columns)
+        if cells[0]:
+            rows.append((number, cells))
+        elif not rows:
+            raise CheckError(f"{path}:{number}: unparsed row, continuation without a row: {line.strip()}")
+        else:
+            previous = rows[-1][1]
+            rows[-1] = (rows[-1][0], [" ".join(filter(None, [old, new])) for old, new in zip(previous, cells)])
+    return header[0], rows
+
+
+def chain_indices(text):
+    # "0–3 and 8" or "1, 4-6": bit indices, ranges inclusive
+    indices = []
+    for item in re.split(r"\s*,\s*|\s+and\s+", text.strip()):
+        match = re.fullmatch(r"(\d+)(?:\s*[-\u2013]\s*(\d+))?", item)
+        if not match:
+            return None
+        low = int(match.group(1))
+        high = int(match.group(2)) if match.group(2) else low
+        if high < low:
+            return None
+        indices.extend(range(low, high + 1))
+    return indices
+
+
+def top_level_parts(text):
+    parts = [""]
+    depth = 0
+    for char in text:
+        depth += {"(": 1, ")": -1}.get(char, 0)
+        if char == "," and depth == 0:
+            parts.append("")
+        else:
+            parts[-1] += char
+    return [part.strip() for part in parts]
+
+
+def parse_edge(text, bits):
+    # "W", or "N (chains 0–3 and 8), S (chains 4–7)": one edge for each bit
+    if text in EDGE_NAMES:
+        return [text] * bits
+    edges = [None] * bits
+    for part in top_level_parts(text):
+        match = re.fullmatch(r"([NSEW])\s+\((?:chains|bits)\s+([^()]+)\)", part)
+        found = chain_indices(match.group(2)) if match else None
+        if found is None:
+            return None
+        for index in found:
+            if index >= bits or edges[index] is not None:
+                return None
+            edges[index] = match.group(1)
+    if None in edges:
+        return None
+    return edges
+
+
+def read_port_table(path):
+    lines = section_lines(path, PORT_SECTION)
+    header, rows = first_table(path, lines)
+    wanted = ["Port", "Dir", "Bits", "Edge"]
+    if any(name not in header for name in wanted):
+        raise CheckError(f"{path}: port table has columns {header}, wanted {wanted} among them")
+    column = {name: header.index(name) for name in wanted}
+    ports = {}
+    pins = {}
+    for number, cells in rows:
+        where = f"{path}:{number}"
+        name = re.fullmatch(r"``([A-Za-z_]\w*)``", cells[column["Port"]])
+        direction = cells[column["Dir"]]
+        bits = cells[column["Bits"]]
+        if not name or direction not in DIRECTIONS or not re.fullmatch(r"[1-9]\d*", bits):
+            raise CheckError(f"{where}: unparsed row: {' | '.join(cells[:4])}")
+        name, bits = name.group(1), int(bits)
+        edges = parse_edge(cells[column["Edge"]], bits)
+        if edges is None:
+            raise CheckError(f"{where}: unparsed edge of {name}: '{cells[column['Edge']]}'")
+        if name in ports:
+            raise CheckError(f"{where}: port {name} has two rows")
+        ports[name] = {"direction": DIRECTIONS[direction], "edges": edges}
+        for index, edge in enumerate(edges):
+            pins[name if bits == 1 else f"{name}[{index}]"] = (name, edge)
+    if not ports:
+        raise CheckError(f"{path}: port table has no rows")
+    return ports, pins
 
 
 # ------------------------------------------------------------------
@@ -461,62 +613,153 @@ def check_scan(design, chain_count, async_inputs, misses):
     return lengths, len(scan_flops)
 
 
+def pin_edges(design, pin):
+    # Die edges that the pin's placed shapes touch
+    low_x, low_y, high_x, high_y = design["die"]
+    shapes = pin["placed"]
+    touched = []
+    if min(shape[0] for shape in shapes) == low_x:
+        touched.append("W")
+    if max(shape[2] for shape in shapes) == high_x:
+        touched.append("E")
+    if min(shape[1] for shape in shapes) == low_y:
+        touched.append("S")
+    if max(shape[3] for shape in shapes) == high_y:
+        touched.append("N")
+    return touched
+
+
+def name_list(names, limit=4):
+    names = sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+    shown = ", ".join(names[:limit])
+    return shown if len(names) <= limit else f"{shown} and {len(names) - limit} more"
+
+
+def check_port_edges(design, ports, expected, misses):
+    # Misses are grouped by port, wanted edge and found edge.
+    groups = {}
+    counts = {edge: 0 for edge in EDGE_NAMES}
+    for name, pin in design["pins"].items():
+        if pin["use"] in {"POWER", "GROUND"}:
+            continue
+        if name not in expected:
+            misses.append(f"pin {name} has no row in the port table")
+            continue
+        port, edge = expected[name]
+        if pin["direction"] != ports[port]["direction"]:
+            misses.append(f"pin {name} is {pin['direction']}, the port table gives {ports[port]['direction']}")
+        if not pin.get("placed"):
+            misses.append(f"pin {name} is not placed")
+            continue
+        touched = pin_edges(design, pin)
+        if touched == [edge]:
+            counts[edge] += 1
+            continue
+        found = "/".join(touched) if touched else "none"
+        groups.setdefault((port, edge, found), []).append(name)
+    for (port, edge, found), names in sorted(groups.items()):
+        where = "on no edge" if found == "none" else "on the " + " and ".join(EDGE_NAMES[side] for side in found.split("/")) + " edge"
+        misses.append(f"{port}: {len(names)} of {len(ports[port]['edges'])} pins {where}, not the {EDGE_NAMES[edge]} edge ({name_list(names)})")
+    absent = [name for name in expected if name not in design["pins"]]
+    if absent:
+        misses.append(f"no pin in the DEF for {len(absent)} of {len(expected)} pins of the port table ({name_list(absent)})")
+    return counts
+
+
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
+def check_tile(arguments):
+    for path in [arguments.config, arguments.settings]:
+        if path is None:
+            raise CheckError("the tile needs --config and --settings")
+        if not os.path.isfile(path):
+            raise CheckError(f"missing file {path}")
+    lefs = arguments.lef
+    if lefs is None:
+        flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+        lefs = sorted(glob.glob(f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+    if not lefs:
+        raise CheckError("no cell LEF found")
+
+    make_settings = read_make_settings(arguments.config)
+    tcl_settings = read_tcl_settings(arguments.settings)
+    misses = []
+
+    layer = make_settings.get("MAX_ROUTING_LAYER")
+    if layer != MAX_ROUTING_LAYER:
+        misses.append(f"MAX_ROUTING_LAYER is {layer}, not {MAX_ROUTING_LAYER}")
+    layer = tcl_settings.get("max_routing_layer")
+    if layer is None:
+        raise CheckError(f"{arguments.settings}: no max_routing_layer")
+    if layer != MAX_ROUTING_LAYER:
+        misses.append(f"max_routing_layer is {layer}, not {MAX_ROUTING_LAYER}")
+    for key in ("scan_chains", "scan_async_inputs"):
+        if key not in tcl_settings:
+            raise CheckError(f"{arguments.settings}: no {key}")
+    chains = tcl_words(tcl_value(tcl_settings["scan_chains"]))
+    chain_count = sum(len(tcl_words(pairs)) for pairs in chains[1::2])
+    async_inputs = set(tcl_words(tcl_value(tcl_settings["scan_async_inputs"])))
+
+    design = read_def(arguments.def_path)
+    sizes = read_cell_sizes(lefs)
+    core, core_area = check_outline(design, misses)
+    utilization, slvt_pct, cells = check_utilization(design, sizes, core_area, misses)
+    signal = check_pins(design, misses)
+    lengths, scan_flops = check_scan(design, chain_count, async_inputs, misses)
+
+    report = [f"{cells} cells, utilization {utilization:.1f}%, SLVT {slvt_pct:.1f}%",
+              f"{signal} signal pins, {scan_flops} scan flops"]
+    report += [f"chain {scan_in} -> {end}: {length} flops" for scan_in, end, length in lengths]
+    return report, misses
+
+
+def check_top(arguments):
+    if arguments.interface is None:
+        raise CheckError("the top needs --interface")
+    if not os.path.isfile(arguments.interface):
+        raise CheckError(f"missing file {arguments.interface}")
+    ports, expected = read_port_table(arguments.interface)
+
+    # Cells need not be placed yet, so only the pins are read.
+    design = read_def(arguments.def_path, SKIPPED_SECTIONS | {"COMPONENTS", "NETS"})
+    if design["name"] != TOP_DESIGN:
+        raise CheckError(f"{arguments.def_path}: design {design['name']}, not {TOP_DESIGN}")
+    misses = []
+    counts = check_port_edges(design, ports, expected, misses)
+
+    dbu = design["dbu"]
+    width = (design["die"][2] - design["die"][0]) / dbu
+    height = (design["die"][3] - design["die"][1]) / dbu
+    report = [f"die {width:.2f} x {height:.2f} um, {len(ports)} ports of {len(expected)} pins in the port table",
+              "pins on their edges: " + ", ".join(f"{edge} {count}" for edge, count in counts.items())]
+    return report, misses
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed tile against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check a tile placement or a top floorplan against its targets.")
+    parser.add_argument("--level", choices=["tile", "top"], default="tile")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--config", help="tile: ORFS configuration")
+    parser.add_argument("--settings", help="tile: stage settings")
+    parser.add_argument("--lef", nargs="*", default=None, help="tile: cell LEFs")
+    parser.add_argument("--interface", help="top: interface document with the port table")
     arguments = parser.parse_args()
 
     try:
-        for path in [arguments.def_path, arguments.config, arguments.settings]:
-            if not os.path.isfile(path):
-                raise CheckError(f"missing file {path}")
-        lefs = arguments.lef
-        if lefs is None:
-            flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-            lefs = sorted(glob.glob(f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
-        if not lefs:
-            raise CheckError("no cell LEF found")
-
-        make_settings = read_make_settings(arguments.config)
-        tcl_settings = read_tcl_settings(arguments.settings)
-        misses = []
-
-        layer = make_settings.get("MAX_ROUTING_LAYER")
-        if layer != MAX_ROUTING_LAYER:
-            misses.append(f"MAX_ROUTING_LAYER is {layer}, not {MAX_ROUTING_LAYER}")
-        layer = tcl_settings.get("max_routing_layer")
-        if layer is None:
-            raise CheckError(f"{arguments.settings}: no max_routing_layer")
-        if layer != MAX_ROUTING_LAYER:
-            misses.append(f"max_routing_layer is {layer}, not {MAX_ROUTING_LAYER}")
-        for key in ("scan_chains", "scan_async_inputs"):
-            if key not in tcl_settings:
-                raise CheckError(f"{arguments.settings}: no {key}")
-        chains = tcl_words(tcl_value(tcl_settings["scan_chains"]))
-        chain_count = sum(len(tcl_words(pairs)) for pairs in chains[1::2])
-        async_inputs = set(tcl_words(tcl_value(tcl_settings["scan_async_inputs"])))
-
-        design = read_def(arguments.def_path)
-        sizes = read_cell_sizes(lefs)
-        core, core_area = check_outline(design, misses)
-        utilization, slvt_pct, cells = check_utilization(design, sizes, core_area, misses)
-        signal = check_pins(design, misses)
-        lengths, scan_flops = check_scan(design, chain_count, async_inputs, misses)
-    except (CheckError, OSError, ValueError, IndexError) as error:
+        if not os.path.isfile(arguments.def_path):
+            raise CheckError(f"missing file {arguments.def_path}")
+        if arguments.level == "tile":
+            report, misses = check_tile(arguments)
+        else:
+            report, misses = check_top(arguments)
+    except (CheckError, OSError, ValueError, IndexError, UnicodeDecodeError) as error:
         print(f"check_floorplan: ERROR {error}")
         return 2
 
-    print(f"check_floorplan: {cells} cells, utilization {utilization:.1f}%, SLVT {slvt_pct:.1f}%")
-    print(f"check_floorplan: {signal} signal pins, {scan_flops} scan flops")
-    for scan_in, end, length in lengths:
-        print(f"check_floorplan: chain {scan_in} -> {end}: {length} flops")
+    for line in report:
+        print(f"check_floorplan: {line}")
     for miss in misses:
         print(f"check_floorplan: MISS {miss}")
     if misses:
