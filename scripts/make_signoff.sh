@@ -59,6 +59,12 @@ if [[ $tile_ok == 1 ]]; then
   step tile_scan    tests/scan_shift/run.sh --work build/scan_shift_tile build/rtm_tile/6_final.odb
 fi
 if [[ $top_ok == 1 ]]; then
+  # The feed points in signoff/rtm_top.toml are rewritten from the final
+  # grid before the sign-off reads them. A FAIL of top_sources_diff means
+  # that the committed points were stale: commit the rewritten file.
+  cp signoff/rtm_top.toml "$out/rtm_top.toml.before"
+  step top_sources make --no-print-directory top-power-sources NUM_CORES="$cores"
+  step top_sources_diff diff -u "$out/rtm_top.toml.before" signoff/rtm_top.toml
   step top_signoff signoff run signoff/rtm_top.toml --out build/signoff/rtm_top
   verdict top_signoff
   step top_targets make --no-print-directory check-targets LEVEL=top

@@ -129,8 +129,12 @@ reason = "the start register holds from its toggle until the core has acknowledg
 # ------------------------------------------------------------------
 
 # One bump each 50 um per rail, VSS half a pitch off VDD, fed where
-# the rail's M9 straps cross the 16 um pad (flow/top/power_sources.tcl).
+# the rail's M9 straps cross the 16 um pad. The lines between the two
+# marks are generated from the final database's grid by
+# flow/top/power_sources.tcl (make top-power-sources), which make
+# signoff runs ahead of the top's sign-off. Change the rule there.
 [power]
+# begin generated sources
 sources.VDD = [
   ["M9", 17.080, 25.000],
   ["M9", 27.880, 25.000],
@@ -150,6 +154,8 @@ sources.VDD = [
   ["M9", 524.680, 25.000],
   ["M9", 567.880, 25.000],
   ["M9", 578.680, 25.000],
+  ["M9", 621.880, 25.000],
+  ["M9", 632.680, 25.000],
   ["M9", 17.080, 75.000],
   ["M9", 27.880, 75.000],
   ["M9", 71.080, 75.000],
@@ -168,6 +174,8 @@ sources.VDD = [
   ["M9", 524.680, 75.000],
   ["M9", 567.880, 75.000],
   ["M9", 578.680, 75.000],
+  ["M9", 621.880, 75.000],
+  ["M9", 632.680, 75.000],
   ["M9", 17.080, 125.000],
   ["M9", 27.880, 125.000],
   ["M9", 71.080, 125.000],
@@ -186,6 +194,8 @@ sources.VDD = [
   ["M9", 524.680, 125.000],
   ["M9", 567.880, 125.000],
   ["M9", 578.680, 125.000],
+  ["M9", 621.880, 125.000],
+  ["M9", 632.680, 125.000],
   ["M9", 17.080, 175.000],
   ["M9", 27.880, 175.000],
   ["M9", 71.080, 175.000],
@@ -204,6 +214,8 @@ sources.VDD = [
   ["M9", 524.680, 175.000],
   ["M9", 567.880, 175.000],
   ["M9", 578.680, 175.000],
+  ["M9", 621.880, 175.000],
+  ["M9", 632.680, 175.000],
   ["M9", 17.080, 225.000],
   ["M9", 27.880, 225.000],
   ["M9", 71.080, 225.000],
@@ -222,6 +234,8 @@ sources.VDD = [
   ["M9", 524.680, 225.000],
   ["M9", 567.880, 225.000],
   ["M9", 578.680, 225.000],
+  ["M9", 621.880, 225.000],
+  ["M9", 632.680, 225.000],
   ["M9", 17.080, 275.000],
   ["M9", 27.880, 275.000],
   ["M9", 71.080, 275.000],
@@ -240,6 +254,8 @@ sources.VDD = [
   ["M9", 524.680, 275.000],
   ["M9", 567.880, 275.000],
   ["M9", 578.680, 275.000],
+  ["M9", 621.880, 275.000],
+  ["M9", 632.680, 275.000],
   ["M9", 17.080, 325.000],
   ["M9", 27.880, 325.000],
   ["M9", 71.080, 325.000],
@@ -258,6 +274,8 @@ sources.VDD = [
   ["M9", 524.680, 325.000],
   ["M9", 567.880, 325.000],
   ["M9", 578.680, 325.000],
+  ["M9", 621.880, 325.000],
+  ["M9", 632.680, 325.000],
   ["M9", 17.080, 375.000],
   ["M9", 27.880, 375.000],
   ["M9", 71.080, 375.000],
@@ -276,6 +294,8 @@ sources.VDD = [
   ["M9", 524.680, 375.000],
   ["M9", 567.880, 375.000],
   ["M9", 578.680, 375.000],
+  ["M9", 621.880, 375.000],
+  ["M9", 632.680, 375.000],
   ["M9", 17.080, 425.000],
   ["M9", 27.880, 425.000],
   ["M9", 71.080, 425.000],
@@ -294,6 +314,8 @@ sources.VDD = [
   ["M9", 524.680, 425.000],
   ["M9", 567.880, 425.000],
   ["M9", 578.680, 425.000],
+  ["M9", 621.880, 425.000],
+  ["M9", 632.680, 425.000],
   ["M9", 17.080, 475.000],
   ["M9", 27.880, 475.000],
   ["M9", 71.080, 475.000],
@@ -312,6 +334,8 @@ sources.VDD = [
   ["M9", 524.680, 475.000],
   ["M9", 567.880, 475.000],
   ["M9", 578.680, 475.000],
+  ["M9", 621.880, 475.000],
+  ["M9", 632.680, 475.000],
   ["M9", 17.080, 525.000],
   ["M9", 27.880, 525.000],
   ["M9", 71.080, 525.000],
@@ -329,7 +353,9 @@ sources.VDD = [
   ["M9", 481.480, 525.000],
   ["M9", 524.680, 525.000],
   ["M9", 567.880, 525.000],
-  ["M9", 578.680, 525.000]
+  ["M9", 578.680, 525.000],
+  ["M9", 621.880, 525.000],
+  ["M9", 632.680, 525.000]
 ]
 sources.VSS = [
   ["M9", 46.280, 50.000],
@@ -348,6 +374,8 @@ sources.VSS = [
   ["M9", 499.880, 50.000],
   ["M9", 543.080, 50.000],
   ["M9", 553.880, 50.000],
+  ["M9", 597.080, 50.000],
+  ["M9", 607.880, 50.000],
   ["M9", 46.280, 100.000],
   ["M9", 57.080, 100.000],
   ["M9", 100.280, 100.000],
@@ -364,6 +392,8 @@ sources.VSS = [
   ["M9", 499.880, 100.000],
   ["M9", 543.080, 100.000],
   ["M9", 553.880, 100.000],
+  ["M9", 597.080, 100.000],
+  ["M9", 607.880, 100.000],
   ["M9", 46.280, 150.000],
   ["M9", 57.080, 150.000],
   ["M9", 100.280, 150.000],
@@ -380,6 +410,8 @@ sources.VSS = [
   ["M9", 499.880, 150.000],
   ["M9", 543.080, 150.000],
   ["M9", 553.880, 150.000],
+  ["M9", 597.080, 150.000],
+  ["M9", 607.880, 150.000],
   ["M9", 46.280, 200.000],
   ["M9", 57.080, 200.000],
   ["M9", 100.280, 200.000],
@@ -396,6 +428,8 @@ sources.VSS = [
   ["M9", 499.880, 200.000],
   ["M9", 543.080, 200.000],
   ["M9", 553.880, 200.000],
+  ["M9", 597.080, 200.000],
+  ["M9", 607.880, 200.000],
   ["M9", 46.280, 250.000],
   ["M9", 57.080, 250.000],
   ["M9", 100.280, 250.000],
@@ -412,6 +446,8 @@ sources.VSS = [
   ["M9", 499.880, 250.000],
   ["M9", 543.080, 250.000],
   ["M9", 553.880, 250.000],
+  ["M9", 597.080, 250.000],
+  ["M9", 607.880, 250.000],
   ["M9", 46.280, 300.000],
   ["M9", 57.080, 300.000],
   ["M9", 100.280, 300.000],
@@ -428,6 +464,8 @@ sources.VSS = [
   ["M9", 499.880, 300.000],
   ["M9", 543.080, 300.000],
   ["M9", 553.880, 300.000],
+  ["M9", 597.080, 300.000],
+  ["M9", 607.880, 300.000],
   ["M9", 46.280, 350.000],
   ["M9", 57.080, 350.000],
   ["M9", 100.280, 350.000],
@@ -444,6 +482,8 @@ sources.VSS = [
   ["M9", 499.880, 350.000],
   ["M9", 543.080, 350.000],
   ["M9", 553.880, 350.000],
+  ["M9", 597.080, 350.000],
+  ["M9", 607.880, 350.000],
   ["M9", 46.280, 400.000],
   ["M9", 57.080, 400.000],
   ["M9", 100.280, 400.000],
@@ -460,6 +500,8 @@ sources.VSS = [
   ["M9", 499.880, 400.000],
   ["M9", 543.080, 400.000],
   ["M9", 553.880, 400.000],
+  ["M9", 597.080, 400.000],
+  ["M9", 607.880, 400.000],
   ["M9", 46.280, 450.000],
   ["M9", 57.080, 450.000],
   ["M9", 100.280, 450.000],
@@ -476,6 +518,8 @@ sources.VSS = [
   ["M9", 499.880, 450.000],
   ["M9", 543.080, 450.000],
   ["M9", 553.880, 450.000],
+  ["M9", 597.080, 450.000],
+  ["M9", 607.880, 450.000],
   ["M9", 46.280, 500.000],
   ["M9", 57.080, 500.000],
   ["M9", 100.280, 500.000],
@@ -491,5 +535,8 @@ sources.VSS = [
   ["M9", 456.680, 500.000],
   ["M9", 499.880, 500.000],
   ["M9", 543.080, 500.000],
-  ["M9", 553.880, 500.000]
+  ["M9", 553.880, 500.000],
+  ["M9", 597.080, 500.000],
+  ["M9", 607.880, 500.000]
 ]
+# end generated sources

@@ -176,13 +176,19 @@ TILE_GDS      ?= build/rtm_tile/6_final.gds
 # depends on it.
 TOP_ROUTE_CORES ?= 12
 
-.PHONY: top-cts top-grt top-route top-eco top-final
+# Hand-off views of the final database
+TOP_VIEW_DIR  := $(TOP_BUILD)/views
+TOP_VIEWS     := $(addprefix $(TOP_VIEW_DIR)/,rtm_top.lef rtm_top.v rtm_top_pg.v rtm_top.func.sdc rtm_top.shift.sdc) \
+	$(foreach c,ss tt ff,$(TOP_VIEW_DIR)/rtm_top_$(c).lib)
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-views top-power-sources
 
 top-cts:   $(TOP_BUILD)/4_cts.odb
 top-grt:   $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco:   $(TOP_BUILD)/5_3_eco.odb
-top-final: $(TOP_BUILD)/6_final.gds
+top-final: $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)
+top-views: $(TOP_VIEWS)
 
 # clock tree, tile and SRAM arrivals, repair
 $(TOP_STAMPS)/cts.sha1: $(TOP_BUILD)/3_place.odb FORCE
@@ -223,3 +229,35 @@ $(TOP_STAMPS)/final.sha1: $(TOP_BUILD)/5_3_eco.odb FORCE
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef &: $(TOP_STAMPS)/final.sha1
 	$(TOP_STAGE_RUN) -threads $(NUM_CORES) flow/top/finish.tcl > $(TOP_LOG)/6_final.log 2>&1 || \
 		{ tail -30 $(TOP_LOG)/6_final.log; exit 1; }
+
+# LEF, netlists and one Liberty a corner, each corner in its own
+# session. The committed constraints are copied as they are, because
+# write_sdc drops the written reasons of the exceptions. They source
+# the sign-off's SDC helper, which the reader must also have.
+TOP_VIEW_RUN = VIEW_ODB=$(TOP_BUILD)/6_final.odb VIEW_SPEF=$(TOP_BUILD)/6_final.spef \
+	VIEW_DIR=$(TOP_VIEW_DIR) VIEW_SDC=flow/top/top_views.sdc TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/top_views.tcl
+
+$(TOP_STAMPS)/views.sha1: $(TOP_BUILD)/6_final.odb FORCE
+	$(call stamp_recipe,$< $(TOP_BUILD)/6_final.spef flow/top/top_views.tcl flow/top/top_views.sdc $(TOP_SDC) $(TILE_VIEWS),)
+
+$(TOP_VIEWS) &: $(TOP_STAMPS)/views.sha1
+	mkdir -p $(TOP_VIEW_DIR)/logs
+	cp $(TOP_SDC) $(TOP_VIEW_DIR)/
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner $(TOP_VIEW_RUN) > $(TOP_VIEW_DIR)/logs/$$corner.log 2>&1 || \
+			{ tail -30 $(TOP_VIEW_DIR)/logs/$$corner.log; exit 1; }; \
+	done
+	for view in $(TOP_VIEWS); do test -s $$view || { echo "top-views: $$view was not written"; exit 1; }; done
+
+# Bump feed points of the sign-off from the final grid. The database
+# is not a prerequisite, so that this never starts the top's stages.
+TOP_POWER_ODB ?= $(TOP_BUILD)/6_final.odb
+
+top-power-sources:
+	@test -s $(TOP_POWER_ODB) || { echo "top-power-sources: $(TOP_POWER_ODB) not found"; exit 1; }
+	mkdir -p $(TOP_LOG)
+	POWER_ODB=$(TOP_POWER_ODB) POWER_CONFIG=signoff/rtm_top.toml POWER_BLOCK=$(TOP_BUILD)/reports/power_sources.toml \
+		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/top/power_sources.tcl > $(TOP_LOG)/power_sources.log 2>&1 || \
+		{ tail -30 $(TOP_LOG)/power_sources.log; exit 1; }
+	grep -E '^(VDD|VSS|power_sources):' $(TOP_LOG)/power_sources.log
