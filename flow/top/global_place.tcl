@@ -26,41 +26,6 @@ set block [ord::get_db_block]
 # tree after placement.
 set_dont_touch [get_nets $scan_enable]
 
-# The restore port's registers are held in the input band beside their
-# pins, west of the plane SRAMs, so that the port's budget covers the
-# edge alone. Legalisation keeps the group in its region.
-set restore_low  {}
-set restore_high {}
-foreach bterm [$block getBTerms] {
-  if {![string match restore_in_* [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  if {$restore_low eq {} || [$box yMin] < $restore_low} { set restore_low [$box yMin] }
-  if {$restore_high eq {} || [$box yMax] > $restore_high} { set restore_high [$box yMax] }
-}
-set plane_west {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
-  set west [[$inst getBBox] xMin]
-  if {$plane_west eq {} || $west < $plane_west} { set plane_west $west }
-}
-set core_box [$block getCoreArea]
-set band_margin [expr {10 * [$block getDbUnitsPerMicron]}]
-set restore_region [odb::dbRegion_create $block restore_port]
-$restore_region setRegionType INCLUSIVE
-odb::dbBox_create $restore_region [$core_box xMin] [expr {$restore_low - $band_margin}] \
-  [expr {$plane_west - 2 * [$block getDbUnitsPerMicron]}] [expr {$restore_high + $band_margin}]
-set restore_group [odb::dbGroup_create $restore_region restore_port]
-set restore_cells 0
-foreach inst [$block getInsts] {
-  if {[string match u_restore_port/* [$inst getName]]} {
-    $restore_group addInst $inst
-    incr restore_cells
-  }
-}
-if {$restore_cells == 0} { error "no cells of u_restore_port found" }
-puts [format "restore port region: %d cells, y %.1f to %.1f um" $restore_cells \
-  [ord::dbu_to_microns [expr {$restore_low - $band_margin}]] [ord::dbu_to_microns [expr {$restore_high + $band_margin}]]]
-
 # Partial blockages over the pin channels and the gaps between SRAM
 # rows. They steer global placement only and are removed before
 # repair, so that the repeaters may use the whole channel.
@@ -119,6 +84,57 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# ------------------------------------------------------------------
+# Restore port
+# ------------------------------------------------------------------
+
+# The restore port's registers are held in the input band beside their
+# pins, west of the plane SRAMs, so that the port's budget covers the
+# edge alone. The group is made after global placement, which diverged
+# at its first iteration with it (GPL-0304). Its cells are moved into
+# the region here, ahead of scan stitching, and legalisation keeps them
+# there.
+set restore_low  {}
+set restore_high {}
+foreach bterm [$block getBTerms] {
+  if {![string match restore_in_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  if {$restore_low eq {} || [$box yMin] < $restore_low} { set restore_low [$box yMin] }
+  if {$restore_high eq {} || [$box yMax] > $restore_high} { set restore_high [$box yMax] }
+}
+set plane_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  set west [[$inst getBBox] xMin]
+  if {$plane_west eq {} || $west < $plane_west} { set plane_west $west }
+}
+set core_box [$block getCoreArea]
+set band_margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set restore_region [odb::dbRegion_create $block restore_port]
+$restore_region setRegionType INCLUSIVE
+odb::dbBox_create $restore_region [$core_box xMin] [expr {$restore_low - $band_margin}] \
+  [expr {$plane_west - 2 * [$block getDbUnitsPerMicron]}] [expr {$restore_high + $band_margin}]
+set restore_group [odb::dbGroup_create $restore_region restore_port]
+set restore_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_restore_port/* [$inst getName]]} {
+    $restore_group addInst $inst
+    incr restore_cells
+  }
+}
+if {$restore_cells == 0} { error "no cells of u_restore_port found" }
+
+set region_box [lindex [$restore_region getBoundaries] 0]
+foreach inst [$restore_group getInsts] {
+  lassign [$inst getLocation] x y
+  set x [expr {min(max($x, [$region_box xMin]), [$region_box xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$region_box yMin]), [$region_box yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+}
+puts [format "restore port region: %d cells, y %.1f to %.1f um" $restore_cells \
+  [ord::dbu_to_microns [expr {$restore_low - $band_margin}]] [ord::dbu_to_microns [expr {$restore_high + $band_margin}]]]
+
 
 # ------------------------------------------------------------------
 # Scan chains
