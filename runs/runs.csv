@@ -81,3 +81,7 @@ rtm_top_cts_10,rtm_top,cts,-151.2,-92649.6,-129.9,,,182209,958a7bf,current RTL (
 rtm_top_grt_11,rtm_top,grt,-546.0,-370220.4,-214.6,236,,182209,958a7bf,current RTL on clock tree 10: skew 381.8 ps; worst paths from a 47-register leaf below a south select gate copy (656 ps slew)
 rtm_top_cts_probe_3,rtm_top,cts,-129.3,-163656.5,-113.9,,,181998,958a7bf,copy with set_wire_rc -clock -layer M3: nearly the same tree (137 buffers against 140); estimate 144 ps later on average
 rtm_top_eco_2,rtm_top,eco,-255.4,-599645.7,-242.4,,,,958a7bf,ECO stage with the global route stage's congestion settings on detailed route 4: repairs as ECO 1; incremental route still in maze routing after 1 h 57 min
+rtm_top_place_18,rtm_top,place,-71.9,-7831.2,-11.7,,,181528,280f498,restore port by the west edge (181cba8); port cells in a region of the input band; worst path one SRAM read into the south role select
+rtm_tile_signoff_6,rtm_tile,signoff,24.6,0.0,6.2,0,0,4895,280f498,rebuild on a fourth new machine; SIGNOFF PASS with 28 checks; every figure read equal to sign-off 5
+rtm_top_cts_11,rtm_top,cts,-108.4,-52447.8,-117.7,,,182734,280f498,placement 18; 13 clock gates cloned into 101 copies; skew 209.4 ps at SS; worst paths a feeder window gate enable and input ports behind two hold buffers each
+rtm_top_cts_probe_5,rtm_top,cts,-106.7,-72061.0,-103.3,,,,280f498,copy with sink clusters of 10 registers within 30 um on placement 18; skew 206.1 ps at SS; alike at the tree stage
