@@ -184,8 +184,16 @@ proc port_names {patterns} {
 set band_low  [expr {int($sram_y)}]
 set band_high [expr {int($sram_y + $sram_band)}]
 
-set_io_pin_constraint -region left:$band_low-$band_high \
-  -pin_names [port_names {wf_in_* aux_in_* img_in_* restore_in_*}]
+# Restore crosses the die to the strip staging. Its pins sit at the
+# foot of the band, so that its 130 wires run east along the lowest row
+# gap and the south feeder band. Beside the middle row they added
+# about 1,000 to the overflow of global route, where the role links
+# already crowd M4 and M6.
+set restore_high [expr {int($sram_y + $row_gap)}]
+set_io_pin_constraint -region left:[expr {$band_low - 10}]-$restore_high \
+  -pin_names [port_names {restore_in_*}]
+set_io_pin_constraint -region left:$restore_high-$band_high \
+  -pin_names [port_names {wf_in_* aux_in_* img_in_*}]
 set_io_pin_constraint -region right:$band_low-$band_high \
   -pin_names [port_names {wf_out_* img_out_* save_out_*}]
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -43,11 +43,21 @@ pin_access
 # congestion iterations detour the rest. On global route 5, SRAM read
 # data detoured through the SRAM band's overflow to about 450 um of M2
 # to M4 for 187 um between pins, 842 ps to the first gate.
+#
+# The layer range of set_routing_layers -clock binds only the tree's
+# inner nets. Leaf nets, which reach the registers, were laid with the
+# signals on M2 and M3 and detoured, so the tree's mean latency grew
+# 72 ps over the tree stage's estimate and its skew to 329 ps on clock
+# tree 11. Resistance-aware routing counts clock nets among the
+# critical ones and lifts them to the upper layers: on the same tree
+# the mean grew 5 ps, the skew stayed at 242 ps and hold at FF at the
+# tree stage's -117 ps.
 utl::teeFileBegin ${prefix}_congestion.txt
 global_route \
   -verbose \
   -congestion_iterations 10 \
   -critical_nets_percentage 10 \
+  -resistance_aware \
   -allow_congestion \
   -congestion_report_file ${prefix}_congestion.rpt
 utl::teeFileEnd
