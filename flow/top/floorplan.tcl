@@ -185,10 +185,10 @@ set band_low  [expr {int($sram_y)}]
 set band_high [expr {int($sram_y + $sram_band)}]
 
 # Restore crosses the die to the strip staging. Its pins sit at the
-# foot of the band, so that its 130 wires run east along the lowest row
-# gap and the south feeder band. Beside the middle row they added
-# about 1,000 to the overflow of global route, where the role links
-# already crowd M4 and M6.
+# foot of the band, so that its 130 wires can run east along the lowest
+# row gap and the south feeder band. With the pins beside the middle
+# row, global route overflowed by 1,464 against 236 before the port
+# moved west, on M4 and M6 where the role links already crowd.
 set restore_high [expr {int($sram_y + $row_gap)}]
 set_io_pin_constraint -region left:[expr {$band_low - 10}]-$restore_high \
   -pin_names [port_names {restore_in_*}]
