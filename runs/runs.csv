@@ -85,3 +85,6 @@ rtm_top_place_18,rtm_top,place,-71.9,-7831.2,-11.7,,,181528,280f498,restore port
 rtm_tile_signoff_6,rtm_tile,signoff,24.6,0.0,6.2,0,0,4895,280f498,rebuild on a fourth new machine; SIGNOFF PASS with 28 checks; every figure read equal to sign-off 5
 rtm_top_cts_11,rtm_top,cts,-108.4,-52447.8,-117.7,,,182734,280f498,placement 18; 13 clock gates cloned into 101 copies; skew 209.4 ps at SS; worst paths a feeder window gate enable and input ports behind two hold buffers each
 rtm_top_cts_probe_5,rtm_top,cts,-106.7,-72061.0,-103.3,,,,280f498,copy with sink clusters of 10 registers within 30 um on placement 18; skew 206.1 ps at SS; alike at the tree stage
+rtm_top_grt_12,rtm_top,grt,-725.5,-487956.1,-224.0,1464,,182734,280f498,clock tree 11: mean latency +72 ps and skew 209 to 329 ps over the tree stage; overflow on M4 and M6 beside the middle SRAM row where the restore wires cross
+rtm_top_grt_probe_6,rtm_top,grt,-790.5,-475969.5,-170.4,1289,,,280f498,tree probe 5 (small sink clusters): mean latency +112 ps and skew 281 ps; no gain
+rtm_top_grt_probe_7,rtm_top,grt,-706.6,-267840.6,-116.9,1436,,,280f498,clock tree 11 with -resistance_aware: mean latency +5 ps, skew 242 ps, hold at FF as at the tree stage; taken into the flow (c86ed71)
