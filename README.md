@@ -37,12 +37,13 @@ restore port on the west edge) was built from synthesis through
 placement 18, clock tree 11 and global route 12 in `build/`, and two
 probes of global route ran beside it (`rtm_top_place_18`,
 `rtm_top_cts_11`, `rtm_top_grt_12`). Placement 19, with the restore
-pins of c86ed71, was running when these figures were written. No top
-of the current RTL has been routed, so the top has no sign-off run
-on it. A CI dry run (`.ci/run` on a clean clone with an empty HOME)
-passed on 9b1dfa1 (7 passed, 0 failed, 40 minutes); the commits after
-it that change code touch global placement, global route and the
-floorplan, of which CI runs the floorplan.
+pins of c86ed71, was run with the committed scripts in a folder of its
+own (`rtm_top_place_19`); its tree and global route were running when
+these figures were written. No top of the current RTL has been routed,
+so the top has no sign-off run on it. A CI dry run (`.ci/run` on a
+clean clone with an empty HOME) passed on 4b1e142, whose code is that
+of c3341b2, the last commit that changes code (7 passed, 0 failed,
+about 40 minutes).
 
 Closed:
 
@@ -116,7 +117,10 @@ Open, in order:
   1,464 (236 on the RTL before the move), on M4 and M6 at y 240 to
   300 um where the north role select's links run (`rtm_top_grt_12`).
   c86ed71 moves the pins to the foot of the band, beside the lowest row
-  gap; placement 19 was running when these figures were written.
+  gap. Placement 19 on it reads -79.4 ps with ideal clocks and a setup
+  TNS of -2,577 ps against -7,831 ps (`rtm_top_place_19`); whether its
+  route overflows less had not been measured when these figures were
+  written.
   Before the port moved, placement 17 overflowed by 105 without a tree
   and 216 to 236 after it (`rtm_top_grt_probe_5`, `rtm_top_grt_10`,
   `rtm_top_grt_11`).
