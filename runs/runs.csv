@@ -90,3 +90,4 @@ rtm_top_grt_probe_6,rtm_top,grt,-790.5,-475969.5,-170.4,1289,,,280f498,tree prob
 rtm_top_grt_probe_7,rtm_top,grt,-706.6,-267840.6,-116.9,1436,,,280f498,clock tree 11 with -resistance_aware: mean latency +5 ps, skew 242 ps, hold at FF as at the tree stage; taken into the flow (c86ed71)
 rtm_top_place_19,rtm_top,place,-79.4,-2577.2,-14.0,,,181505,c3341b2,restore pins at the foot of the west band (c86ed71); worst paths SRAM reads of buffer 0 into the north role select
 rtm_top_cts_12,rtm_top,cts,-87.7,-50249.3,-127.8,,,182654,c3341b2,placement 19; 13 clock gates into 103 copies; skew 186.6 ps at SS; worst paths the south role select's center_buffer and the restore port's input
+rtm_top_cts_probe_6,rtm_top,cts,-68.3,-26230.4,-127.8,,,,c3341b2,placement 19 with a second setup repair after hold repair: setup TNS halved for 1.6k ps of hold TNS; taken into the tree stage
