@@ -41,7 +41,9 @@ probes of global route ran beside it (`rtm_top_place_18`,
 pins of c86ed71, was run with the committed scripts in a folder of its
 own (`rtm_top_place_19`), and its tree reads -87.7 ps at SS and
 -127.8 ps at FF with a skew of 186.6 ps (`rtm_top_cts_12`); its global
-route was running when these figures were written. No top of the current RTL has been routed,
+route was running when these figures were written. A second setup repair
+after hold repair, taken into the tree stage in 69adabb, gave -68.3 ps
+with half the setup TNS on the same placement (`rtm_top_cts_probe_6`). No top of the current RTL has been routed,
 so the top has no sign-off run on it. A CI dry run (`.ci/run` on a
 clean clone with an empty HOME) passed on 4b1e142, whose code is that
 of c3341b2, the last commit that changes code (7 passed, 0 failed,
@@ -197,7 +199,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | Tile setup and hold, routed | ≥ 0 at every corner | setup +24.6 ps at SS, hold +6.2 ps at FF | `rtm_tile_signoff_6`, flow of 280f498 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on a rebuild from an empty build | `rtm_tile_signoff_6` |
 | Top setup WNS at SS, placed | ≥ −45 ps | −71.9 ps on placement 18, one SRAM read path, the next −45.6 ps (estimate); −38.2 ps on the RTL of ea68ff7 | `rtm_top_place_18`, 280f498; `rtm_top_cts_10` |
-| Top setup WNS at SS, clock tree | ≥ 0 | −87.7 ps on clock tree 12, −108.4 ps on tree 11 (estimates) | `rtm_top_cts_12`, c3341b2; `rtm_top_cts_11` |
+| Top setup WNS at SS, clock tree | ≥ 0 | −68.3 ps with the tree stage of 69adabb on placement 19, −87.7 ps on clock tree 12 (estimates) | `rtm_top_cts_probe_6`, `rtm_top_cts_12`, c3341b2 |
 | Top setup and hold, routed | ≥ 0 at every corner | −463.2 ps at SS, −334.5 ps at FF on detailed route 4 without the ECO stage; −255.4 / −242.4 ps after the ECO stage's repairs, before its route (estimates) | `rtm_top_signoff_route_4`, `rtm_top_eco_1`, 5fc8099 |
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
 | Hold at FF, top | ≥ 0 | −117.7 ps with the tree, 10,086 hold buffers; −116.9 ps at resistance-aware global route, −224.0 ps without (estimates) | `rtm_top_cts_11`, `rtm_top_grt_probe_7`, `rtm_top_grt_12` |
