@@ -45,9 +45,8 @@ route was running when these figures were written. A second setup repair
 after hold repair, taken into the tree stage in 69adabb, gave -68.3 ps
 with half the setup TNS on the same placement (`rtm_top_cts_probe_6`). No top of the current RTL has been routed,
 so the top has no sign-off run on it. A CI dry run (`.ci/run` on a
-clean clone with an empty HOME) passed on 4b1e142, whose code is that
-of c3341b2, the last commit that changes code (7 passed, 0 failed,
-about 40 minutes).
+clean clone with an empty HOME) passed on 69adabb, the last commit
+that changes code (7 passed, 0 failed, about 40 minutes).
 
 Closed:
 
