@@ -41,7 +41,7 @@ probes of global route ran beside it (`rtm_top_place_18`,
 pins of c86ed71, was run with the committed scripts in a folder of its
 own (`rtm_top_place_19`), and its tree reads -87.7 ps at SS and
 -127.8 ps at FF with a skew of 186.6 ps (`rtm_top_cts_12`); its global
-route was running when these figures were written. A second setup repair
+route overflows by 260 (`rtm_top_grt_13`). A second setup repair
 after hold repair, taken into the tree stage in 69adabb, gave -68.3 ps
 with half the setup TNS on the same placement (`rtm_top_cts_probe_6`). No top of the current RTL has been routed,
 so the top has no sign-off run on it. A CI dry run (`.ci/run` on a
@@ -121,9 +121,12 @@ Open, in order:
   300 um where the north role select's links run (`rtm_top_grt_12`).
   c86ed71 moves the pins to the foot of the band, beside the lowest row
   gap. Placement 19 on it reads -79.4 ps with ideal clocks and a setup
-  TNS of -2,577 ps against -7,831 ps (`rtm_top_place_19`); whether its
-  route overflows less had not been measured when these figures were
-  written.
+  TNS of -2,577 ps against -7,831 ps (`rtm_top_place_19`), and its
+  resistance-aware global route overflows by 260 (M4 80, M6 165),
+  setup -399.2 ps at SS and hold -166.1 ps at FF (`rtm_top_grt_13`).
+  Its worst paths start at role select registers whose clock grew to
+  1,052 ps at SS, against a tree-stage maximum of 797.5 ps; which leaf
+  nets carry that growth was not read.
   Before the port moved, placement 17 overflowed by 105 without a tree
   and 216 to 236 after it (`rtm_top_grt_probe_5`, `rtm_top_grt_10`,
   `rtm_top_grt_11`).
@@ -203,7 +206,7 @@ far. "Estimate" marks a figure that rests on the typical-only SRAM view.
 | SRAM read path slack | ≥ 0 | −37.8 ps placed with ideal clocks (estimate); not yet read with the tree or routed | `rtm_top_place_13` |
 | Hold at FF, top | ≥ 0 | −117.7 ps with the tree, 10,086 hold buffers; −116.9 ps at resistance-aware global route, −224.0 ps without (estimates) | `rtm_top_cts_11`, `rtm_top_grt_probe_7`, `rtm_top_grt_12` |
 | Scan shift simulation | every chain shifts | top 9 of 9 chains, 50,992 flops (placed); tile 4 of 4 (routed) | `rtm_top_scan_shift_1`, abd5954 |
-| Global route overflow, top | 0 | 1,436 to 1,464 on placement 18, restore pins beside the middle SRAM row; 216 and 236 on the RTL before the restore port moved west (`rtm_top_grt_10`, `rtm_top_grt_11`); 105 on placement 17 without a tree | `rtm_top_grt_12`, `rtm_top_grt_probe_7`, `rtm_top_grt_probe_5` |
+| Global route overflow, top | 0 | 260 on placement 19 (restore pins at the foot of the west band); 1,436 to 1,464 on placement 18, restore pins beside the middle SRAM row; 105 on placement 17 without a tree | `rtm_top_grt_13`, c3341b2; `rtm_top_grt_12`, `rtm_top_grt_probe_5` |
 | Tile utilization | 62% final | 62.7% | `rtm_tile_signoff_4` |
 | SLVT share | < 25% at each level | tile 1.5%, top 9.02% routed | `rtm_tile_signoff_3`, `make check-targets LEVEL=top` on `rtm_top_signoff_route_3` |
 | Tile port register skew | ≤ 30 ps at SS | 11.6 ps (sign-off's figure); 16.5 ps by `make check-targets LEVEL=tile` | `rtm_tile_signoff_4`; `rtm_tile_signoff_3` |
